@@ -23,70 +23,53 @@ module cmb_weight_bank #(
 
     // The eight updates are computed on WAYS units in PHASES cycles before
     // the pass start. A unit forms the sign-weighted sample and the dither
-    // carries in one cycle and applies them in the next. The apply stage
-    // uses mu, which an idle copy can change as late as edge 0, so its first
-    // phase ends at edge 1.
+    // carries in one cycle, and registers the weight operand in the same
+    // cycle, then applies them in the next. The apply stage uses mu, which
+    // an idle copy can change as late as edge 0, so its first phase ends at
+    // edge 1.
     localparam integer N = 48 / NUM_MACS;
     localparam integer PHASES = (N == 8) ? 4 : (N == 6) ? 2 : 1;
     localparam integer WAYS = 8 / PHASES;
 
     wire [PHASES-1:0] form_phase;
-    wire [PHASES-1:0] apply_phase;
     wire [WAYS*18-1:0] next;
     wire [143:0] weight;
+    wire [143:0] loading;
     wire [143:0] staged;
     wire [71:0] seed;
-    reg  [3:0] mu;
+    reg  [9:0] mu_select;
     wire update;
     wire seed_ok;
     wire seed_now;
     wire weight_clk;
 
-    // The form stage adds with ripple carries, less than half the size of
-    // the prefix adders that a plain + becomes in synthesis. The weight-write
-    // add is a plain + over the low ten bits, because its carry-in and one
-    // operand arrive late, and the upper bits are chosen from w - 1, w and
-    // w + 1.
-    function [9:0] sum10;
-        input [9:0] a;
-        input [9:0] b;
-        input       carry_in;
-        integer     bit_index;
-        reg         carry;
-        begin
-            carry = carry_in;
-            for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
-                sum10[bit_index] = a[bit_index] ^ b[bit_index] ^ carry;
-                carry = (a[bit_index] & b[bit_index]) | (carry & (a[bit_index] ^ b[bit_index]));
-            end
-        end
-    endfunction
+    // The weight-write add covers the low ten bits only, and the upper bits
+    // are chosen from w - 1, w and w + 1.
 
     // step size
     // Each bank keeps its own copy of mu, loaded with the configuration, so
     // that the weight-write path starts next to the bank. The load waits for
     // the lane's own enable, which keeps the twelve copies apart in
     // synthesis; a disabled lane never updates, and the commit that enables
-    // it loads mu.
+    // it loads mu. The copy is one-hot, so that the shift and the rounding
+    // carry are one AND-OR level. A step of 10 bits shifted by 9 or more
+    // leaves only its sign, so mu of 9 to 15 share the last select.
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            mu <= 4'd0;
+            mu_select <= 10'd1;
         else if (commit_now & bank_lane_en)
-            mu <= bank_mu;
+            mu_select <= (bank_mu > 4'd8) ? 10'h200 : (10'd1 << bank_mu);
 
     // phase selects, phase 0 by default
     genvar p;
     generate
         for (p = 1; p < PHASES; p = p + 1) begin : phase
             assign form_phase[p] = frame_step[4 - PHASES + p];
-            assign apply_phase[p] = frame_step[5 - PHASES + p];
         end
         if (PHASES > 1) begin : phase_default
             assign form_phase[0] = ~|form_phase[PHASES-1:1];
-            assign apply_phase[0] = ~|apply_phase[PHASES-1:1];
         end else begin : phase_single
             assign form_phase[0] = 1'b1;
-            assign apply_phase[0] = 1'b1;
         end
     endgenerate
 
@@ -99,6 +82,7 @@ module cmb_weight_bank #(
             localparam IMAG = (k % 2) == 1;
 
             reg  [15:0] x;
+            reg  [17:0] operand;
             reg  [17:0] w;
             reg  [9:0]  formed_step;
             reg  [9:0]  formed_carry;
@@ -114,9 +98,13 @@ module cmb_weight_bank #(
             wire [9:0]  step;
             wire [9:0]  dithered;
             wire [9:0]  carry;
-            wire [9:0]  shifted;
             wire        wide_carry;
-            wire        round;
+            wire [9:0]  rounding;
+            reg  [9:0]  step_shifted;
+            reg  [9:0]  shifted;
+            reg         round;
+            wire [10:0] low_plain;
+            wire [10:0] low_rounded;
             wire [10:0] low;
             wire [8:0]  high;
             wire        up;
@@ -155,10 +143,10 @@ module cmb_weight_bank #(
             // added here, the second enters the dither carries.
             assign part_first = {8{nz_first}} & (x_first ^ {8{neg_first}});
             assign part_second = {8{nz_second}} & (x_second ^ {8{neg_second}});
-            assign step = sum10({{2{part_first[7]}}, part_first}, {{2{part_second[7]}}, part_second}, nz_first & neg_first);
+            assign step = {{2{part_first[7]}}, part_first} + {{2{part_second[7]}}, part_second} + {9'd0, nz_first & neg_first};
 
             // carries into bits 0 to 9 of step + lfsr + second carry
-            assign dithered = sum10({1'b0, step[8:0]}, {1'b0, dither}, nz_second & neg_second);
+            assign dithered = {1'b0, step[8:0]} + {1'b0, dither} + {9'd0, nz_second & neg_second};
             assign carry = dithered ^ {1'b0, step[8:0] ^ dither};
 
             always @(posedge clk) begin
@@ -166,20 +154,42 @@ module cmb_weight_bank #(
                 formed_carry <= carry;
             end
 
-            // weight of this phase
+            // weight of the next phase
+            // The operand is taken a cycle ahead, so that the phase select
+            // stays off the weight-write path. A seed load on the same edge
+            // (an idle copy at edge 0) passes its seed straight to the
+            // operand.
             always @* begin
-                w = 18'd0;
+                operand = 18'd0;
                 for (i = 0; i < PHASES; i = i + 1)
-                    if (apply_phase[i])
-                        w = w | weight[(i*WAYS + k)*18 +: 18];
+                    if (form_phase[i])
+                        operand = operand | loading[(i*WAYS + k)*18 +: 18];
             end
 
-            // w + ((u + d) >>> mu), the carry into bit mu taking the place of d
-            assign shifted = $signed(formed_step) >>> mu;
-            assign wide_carry = formed_step[9] ? (formed_carry[9] | carry_set) : (formed_carry[9] & carry_keep);
-            assign round = (mu > 4'd8) ? wide_carry : formed_carry[mu];
+            always @(posedge clk)
+                w <= operand;
 
-            assign low = {1'b0, w[9:0]} + {1'b0, shifted} + {10'd0, round};
+            // w + ((u + d) >>> mu), the carry into bit mu taking the place of d
+            assign wide_carry = formed_step[9] ? (formed_carry[9] | carry_set) : (formed_carry[9] & carry_keep);
+            assign rounding = {wide_carry, formed_carry[8:0]};
+
+            // The shift is assigned alone, because an unsigned operand in
+            // the same expression would make it a logical shift.
+            always @* begin
+                shifted = 10'd0;
+                round = 1'b0;
+                for (i = 0; i < 10; i = i + 1) begin
+                    step_shifted = $signed(formed_step) >>> i;
+                    shifted = shifted | ({10{mu_select[i]}} & step_shifted);
+                    round = round | (mu_select[i] & rounding[i]);
+                end
+            end
+
+            // The rounding carry comes from the LMS error unit across the
+            // block, so both sums are formed and the carry selects one.
+            assign low_plain = {1'b0, w[9:0]} + {1'b0, shifted};
+            assign low_rounded = {1'b0, w[9:0]} + {1'b0, shifted} + 11'd1;
+            assign low = round ? low_rounded : low_plain;
             assign high = {w[17], w[17:10]};
             assign up = low[10] & ~shifted[9];
             assign down = ~low[10] & shifted[9];
@@ -248,6 +258,8 @@ module cmb_weight_bank #(
             end else begin : in_phase
                 assign seed_value = seed[(c/2)*18 +: 18];
             end
+
+            assign loading[c*18 +: 18] = seed_now ? seed_value : value;
 
             always @(posedge weight_clk or negedge rst_n) begin
                 if (!rst_n)
