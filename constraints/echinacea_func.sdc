@@ -68,3 +68,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# hresetn also asserts the clk-side reset synchronizer of the fabric reset
+# state. Its bound adds the register port's 5.0 ns input delay to the
+# crossing bound, because that delay is counted in the arrival at the port.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

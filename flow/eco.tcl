@@ -84,10 +84,7 @@ if {$setup_failing || $hold_failing} {
     puts "nets rerouted: $rerouted"
     global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 
-    set bottom [lindex [split $::env(ROUTING_LAYERS) -] 0]
-    set top [lindex [split $::env(ROUTING_LAYERS) -] 1]
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt
+    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_antennas -report_file $out/reports/eco_antennas.rpt

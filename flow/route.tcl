@@ -4,11 +4,8 @@ set out $::env(OUT)
 read_db $out/5_1_groute.odb
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
-# detailed routing
-set bottom [lindex [split $::env(ROUTING_LAYERS) -] 0]
-set top [lindex [split $::env(ROUTING_LAYERS) -] 1]
-set arguments [list -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1 \
+# detailed routing, on the layers set above
+set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1 \
     -output_drc $out/reports/route_drc.rpt]
 detailed_route {*}$arguments
 

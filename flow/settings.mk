@@ -36,8 +36,9 @@ PASS_BUFFER := sg13g2_buf_1 A X
 
 # floorplan
 # A fixed outline is given as die width and height in um. Left empty, it
-# is derived from the utilization.
-DIE_SIZE :=
+# is derived from the utilization. The outline is frozen with the RTL, at
+# the figure that 51% gave for the frozen netlist.
+DIE_SIZE := 2310.24 1443.96
 CORE_UTILIZATION := 0.51
 ASPECT_RATIO := 1.6
 CORE_MARGIN := 10.0
