@@ -215,3 +215,43 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# own checks: scan shift on a netlist, four-state simulation of the RTL
+OWN := build/own
+NETLIST ?= $(OUT)/6_final.v
+SCAN_REPORT ?= $(OUT)/reports/scan_chains.rpt
+FOUR_STATE_DAMAGED := $(OWN)/four_state_damaged
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails
+
+scan-shift:
+	@mkdir -p $(OWN)
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --report $(SCAN_REPORT) --out $(OWN)/scan_shift --pdk $(PDK_ROOT) \
+		> $(OWN)/scan_shift.log 2>&1 || { grep -v 'sorry:' $(OWN)/scan_shift.log | tail -n 20; exit 1; }
+	@tail -n 11 $(OWN)/scan_shift.log
+
+# The check must fail on a copy whose chain 5 has the scan input of its last
+# flip-flop tied high, and must name that chain alone.
+scan-shift-fails:
+	@mkdir -p $(OWN)/scan_shift_damaged
+	python3 tests/cases/damage_chain.py $(NETLIST) $(SCAN_REPORT) 5 $(OWN)/scan_shift_damaged/damaged.v
+	python3 scripts/scan_shift.py --netlist $(OWN)/scan_shift_damaged/damaged.v --report $(SCAN_REPORT) \
+		--out $(OWN)/scan_shift_damaged --pdk $(PDK_ROOT) > $(OWN)/scan_shift_damaged.log 2>&1; test $$? -eq 1
+	grep -qx 'SCAN SHIFT FAIL chain 5 ([^()]*)' $(OWN)/scan_shift_damaged.log
+	@grep '^SCAN SHIFT FAIL' $(OWN)/scan_shift_damaged.log
+	@echo "the scan shift check failed on the damaged chain, as it must"
+	rm -f $(OWN)/scan_shift_damaged/damaged.v $(OWN)/scan_shift_damaged/wrapped.v
+
+four-state:
+	bash scripts/four_state.sh $(OWN)/four_state $(RTL_FILES) | tail -n 1
+
+# The check must fail on RTL whose response register ahb_hreadyout has no
+# reset value.
+four-state-fails:
+	@mkdir -p $(FOUR_STATE_DAMAGED)
+	sed '/if (!hresetn) begin/{n;/hreadyout_q <= 1.b1;/d}' rtl/cmb_ahb_regs.v > $(FOUR_STATE_DAMAGED)/cmb_ahb_regs.v
+	! cmp -s rtl/cmb_ahb_regs.v $(FOUR_STATE_DAMAGED)/cmb_ahb_regs.v
+	bash scripts/four_state.sh $(FOUR_STATE_DAMAGED) $(filter-out rtl/cmb_ahb_regs.v,$(RTL_FILES)) \
+		$(FOUR_STATE_DAMAGED)/cmb_ahb_regs.v > $(FOUR_STATE_DAMAGED).log 2>&1; test $$? -eq 1
+	grep -q '^FOUR STATE FAIL .* the first on ahb_hreadyout' $(FOUR_STATE_DAMAGED).log
+	@grep '^FOUR STATE FAIL' $(FOUR_STATE_DAMAGED).log
+	@echo "the four-state check failed without the ahb_hreadyout reset, as it must"
