@@ -61,6 +61,7 @@
       "+test=lanes",
       "+test=dither",
       "+test=ahb",
+      "+test=reload",
       "+test=reset_sample +case=reset",
       "+test=reset_fabric +case=fabric"
     ]

@@ -100,11 +100,13 @@ module echinacea_tb;
 
   longint clk_edge = 0;
   longint hclk_cycle = 0;
+  realtime clk_rise = 0.0;
   realtime hclk_rise = 0.0;
   bit clk_judge = 1'b0;
 
   always @(posedge clk) begin
     clk_edge <= clk_edge + 1;
+    clk_rise = $realtime;
     if (!rst_n)
       clk_judge <= 1'b1;
   end
@@ -155,9 +157,13 @@ module echinacea_tb;
     logic [15:0] i;
     logic [15:0] q;
     string origin;
+    bit free;
   } expect_t;
 
+  // a free entry checks only the timing and keeps the value for a later verdict
   expect_t expected[$];
+  logic [15:0] seen_i[$];
+  logic [15:0] seen_q[$];
   logic [15:0] held_i = '0;
   logic [15:0] held_q = '0;
   int outputs_checked = 0;
@@ -191,9 +197,16 @@ module echinacea_tb;
           fail($sformatf("%s: clk edge %0d in sample-domain reset, expected comb_* 0, got comb_valid %b comb_i %h comb_q %h",
                          where, clk_edge, comb_valid, comb_i, comb_q));
       end else if (expected.size() != 0 && expected[0].edge_no == clk_edge) begin
-        if (comb_valid !== 1'b1 || comb_i !== expected[0].i || comb_q !== expected[0].q)
+        if (expected[0].free && comb_valid !== 1'b1)
+          fail($sformatf("%s: clk edge %0d expected comb_valid 1, got comb_valid %b",
+                         expected[0].origin, clk_edge, comb_valid));
+        if (!expected[0].free && (comb_valid !== 1'b1 || comb_i !== expected[0].i || comb_q !== expected[0].q))
           fail($sformatf("%s: clk edge %0d expected comb_valid 1 comb_i %h comb_q %h, got comb_valid %b comb_i %h comb_q %h",
                          expected[0].origin, clk_edge, expected[0].i, expected[0].q, comb_valid, comb_i, comb_q));
+        if (expected[0].free) begin
+          seen_i.push_back(comb_i);
+          seen_q.push_back(comb_q);
+        end
         note_spacing(clk_edge);
         outputs_checked++;
         void'(expected.pop_front());
@@ -789,7 +802,7 @@ module echinacea_tb;
     foreach (own_on[a])
       if (own_on[a])
         own_count[a]++;
-    expected.push_back('{registered + LATENCY, out_word(sum_i, own_shift), out_word(sum_q, own_shift), where});
+    expected.push_back('{registered + LATENCY, out_word(sum_i, own_shift), out_word(sum_q, own_shift), where, 1'b0});
     last_progress = $realtime;
   endtask
 
@@ -1041,7 +1054,7 @@ module echinacea_tb;
             malformed(text);
           if (!frame_pending)
             fail($sformatf("%s: O line without a frame", where));
-          expected.push_back('{frame_edge, out_i, out_q, where});
+          expected.push_back('{frame_edge, out_i, out_q, where, 1'b0});
           frame_pending = 1'b0;
         end
         "I": begin
@@ -1528,6 +1541,263 @@ module echinacea_tb;
     test_mode = 1'b0;
   endtask
 
+  // reload of an adapting lane around an idle copy
+
+  localparam int SWEEP_LANE = 5;
+  localparam int SWEEP_DELAY = 2;
+  localparam int SWEEP_GAIN = 200;
+  localparam int SWEEP_SHIFT = 2;
+  localparam int SWEEP_FRAMES = 6;
+  localparam int SWEEP_OFFSETS = 24;
+
+  typedef struct {
+    int weight_i [4];
+    int weight_q [4];
+    int sign_i [3];
+    int sign_q [3];
+    logic [15:0] lfsr;
+    int mu;
+  } lane_state_t;
+
+  lane_state_t sweep_state;
+  longint sweep_count = 0;
+  int sweep_xi [HISTORY];
+  int sweep_xq [HISTORY];
+  longint sweep_start = 0;
+  longint sweep_edges[$];
+
+  function automatic int limit(input longint value, input longint low, input longint high);
+    return int'(value < low ? low : value > high ? high : value);
+  endfunction
+
+  function automatic int sign_of(input longint value);
+    return value > 0 ? 1 : value < 0 ? -1 : 0;
+  endfunction
+
+  function automatic void seed_state(inout lane_state_t state, input int fraction);
+    for (int j = 0; j < 4; j++) begin
+      state.weight_i[j] = seed_weight(fraction, j);
+      state.weight_q[j] = 0;
+    end
+  endfunction
+
+  // one pass of the lane, with count samples written since its enable before the frame
+  function automatic void sweep_pass(inout lane_state_t state, input longint count, input bit reseed,
+                                     input int fraction, input int mu,
+                                     output logic [15:0] out_i, output logic [15:0] out_q);
+    int head_i = state.sign_i[0];
+    int head_q = state.sign_q[0];
+    int dither = int'(state.lfsr) & ((1 << state.mu) - 1);
+    longint sum_i = 0;
+    longint sum_q = 0;
+
+    // update, or the seed in its place
+    if (reseed) begin
+      seed_state(state, fraction);
+      state.mu = mu;
+    end else if (count >= SWEEP_DELAY + 6) begin
+      for (int j = 0; j < 4; j++) begin
+        int slot = int'((count - 3 - j - SWEEP_DELAY) % HISTORY);
+        int step_i = head_i * sweep_xi[slot] + head_q * sweep_xq[slot];
+        int step_q = head_q * sweep_xi[slot] - head_i * sweep_xq[slot];
+        state.weight_i[j] = limit(state.weight_i[j] + ((step_i + dither) >>> state.mu), -131072, 130943);
+        state.weight_q[j] = limit(state.weight_q[j] + ((step_q + dither) >>> state.mu), -131072, 130943);
+      end
+    end
+    state.lfsr = {state.lfsr[14:0], state.lfsr[15] ^ state.lfsr[13] ^ state.lfsr[12] ^ state.lfsr[10]};
+
+    // filter
+    if (count >= SWEEP_DELAY + 3) begin
+      for (int j = 0; j < 4; j++) begin
+        int slot = int'((count - j - SWEEP_DELAY) % HISTORY);
+        int w_i = operand(state.weight_i[j]);
+        int w_q = operand(state.weight_q[j]);
+        sum_i += w_i * sweep_xi[slot] - w_q * sweep_xq[slot];
+        sum_q += w_i * sweep_xq[slot] + w_q * sweep_xi[slot];
+      end
+    end
+    out_i = out_word(sum_i, SWEEP_SHIFT);
+    out_q = out_word(sum_q, SWEEP_SHIFT);
+
+    // with the lane alone in the sum its error is -1024 times its output
+    state.sign_i[0] = state.sign_i[1];
+    state.sign_i[1] = state.sign_i[2];
+    state.sign_i[2] = -sign_of(sum_i);
+    state.sign_q[0] = state.sign_q[1];
+    state.sign_q[1] = state.sign_q[2];
+    state.sign_q[2] = -sign_of(sum_q);
+  endfunction
+
+  // a free frame's output is kept for the trial's verdict
+  task automatic sweep_frame(input bit free);
+    logic [95:0] i = '0;
+    logic [95:0] q = '0;
+    int slot = int'(sweep_count % HISTORY);
+    longint registered;
+    logic [15:0] out_i = '0;
+    logic [15:0] out_q = '0;
+    sweep_xi[slot] = prng(-128, 127);
+    sweep_xq[slot] = prng(-128, 127);
+    i[8 * SWEEP_LANE +: 8] = 8'(sweep_xi[slot]);
+    q[8 * SWEEP_LANE +: 8] = 8'(sweep_xq[slot]);
+    ant_cycle(12'(1 << SWEEP_LANE), i, q);
+    registered = clk_edge + 1;
+    if (free)
+      sweep_edges.push_back(registered);
+    else
+      sweep_pass(sweep_state, sweep_count, 1'b0, 0, 0, out_i, out_q);
+    expected.push_back('{registered + LATENCY, out_i, out_q, where, free});
+    sweep_count++;
+    last_progress = $realtime;
+    ant_idle(N - 1);
+  endtask
+
+  task automatic sweep_resume();
+    ant_idle(int'(sweep_start - clk_edge - 1));
+    repeat (SWEEP_FRAMES)
+      sweep_frame(1'b1);
+  endtask
+
+  // Each commit starts on an hclk edge 0.1 to 1.3 ns after a clk edge. The
+  // clocks come back to within 6 ps of a phase every five hclk cycles, so the
+  // request then reaches the clk side the same number of clk edges after the
+  // commit in every trial.
+  task automatic commit_phase();
+    realtime phase;
+    for (int tries = 0; tries < 1000; tries++) begin
+      @(posedge hclk);
+      #0.05;
+      phase = hclk_rise - clk_rise;
+      if (phase >= 0.1 && phase < 1.3)
+        return;
+    end
+    fail($sformatf("%s: no hclk edge 0.1 to 1.3 ns after a clk edge in 1000 cycles", where));
+  endtask
+
+  function automatic string weight_list(input lane_state_t state);
+    string text = "";
+    for (int j = 0; j < 4; j++)
+      text = {text, $sformatf(" %0d/%0d", state.weight_i[j], state.weight_q[j])};
+    return text;
+  endfunction
+
+  // Outcome 0 to SWEEP_FRAMES - 1 is a copy at that frame's pass start, and
+  // SWEEP_FRAMES a copy while idle before the first frame. A pass start only
+  // counts when it lies between the commit and the end of BUSY.
+  task automatic sweep_trial(input int offset, input int fraction, input int mu, output int outcome);
+    lane_state_t start = sweep_state;
+    lane_state_t trial;
+    lane_state_t idle_copy;
+    lane_state_t read_back;
+    longint first_count;
+    longint commit_edge;
+    longint done_edge;
+    longint pass_edge;
+    logic [31:0] data;
+    int waits;
+    bit match;
+    logic [15:0] out_i;
+    logic [15:0] out_q;
+
+    where = $sformatf("reload: stream resumed %0d clk edges into the commit", offset);
+    prog = {ahb_wr(A_DELAY + 12'(4 * SWEEP_LANE), {12'h0, 4'(fraction), 7'h0, 9'(SWEEP_DELAY)}),
+            ahb_wr(A_PARAM, {4'h0, 4'(SWEEP_SHIFT), 4'h0, 12'(SWEEP_GAIN), 4'h0, 4'(mu)}),
+            ahb_wr(A_RELOAD, 32'(1 << SWEEP_LANE))};
+    run_prog();
+    ant_idle(DRAIN);
+
+    // commit with the stream resumed beside it
+    seen_i = {};
+    seen_q = {};
+    sweep_edges = {};
+    first_count = sweep_count;
+    commit_phase();
+    commit_edge = clk_edge;
+    sweep_start = clk_edge + 1 + offset;
+    run_beside(JOB_SWEEP);
+    commit_wait(MAX_WAITS);
+    done_edge = clk_edge;
+    wait_beside();
+    ant_idle(DRAIN);
+    if (sweep_edges.size() != SWEEP_FRAMES || sweep_edges[0] != sweep_start || seen_i.size() != SWEEP_FRAMES)
+      fail($sformatf("%s: stream resumed at clk edge %0d with %0d outputs, planned edge %0d",
+                     where, sweep_edges.size() != 0 ? sweep_edges[0] : -1, seen_i.size(), sweep_start));
+
+    for (int j = 0; j < 4; j++) begin
+      ahb_read(A_WEIGHT + 12'(32 * SWEEP_LANE + 8 * j), data, waits, 1, STOPPED_LIMIT);
+      read_back.weight_i[j] = int'($signed(data));
+      ahb_read(A_WEIGHT + 12'(32 * SWEEP_LANE + 8 * j + 4), data, waits, 1, STOPPED_LIMIT);
+      read_back.weight_q[j] = int'($signed(data));
+    end
+
+    // every allowed copy point against the outputs and weights seen
+    outcome = -1;
+    for (int order = 0; order <= SWEEP_FRAMES && outcome < 0; order++) begin
+      if (order < SWEEP_FRAMES) begin
+        pass_edge = sweep_edges[order] + 4;
+        if (pass_edge <= commit_edge || pass_edge > done_edge)
+          continue;
+      end
+      trial = start;
+      if (order == SWEEP_FRAMES) begin
+        seed_state(trial, fraction);
+        trial.mu = mu;
+      end
+      match = 1'b1;
+      for (int k = 0; k < SWEEP_FRAMES; k++) begin
+        sweep_pass(trial, first_count + k, order == k, fraction, mu, out_i, out_q);
+        if (out_i !== seen_i[k] || out_q !== seen_q[k])
+          match = 1'b0;
+      end
+      for (int j = 0; j < 4; j++)
+        if (trial.weight_i[j] != read_back.weight_i[j] || trial.weight_q[j] != read_back.weight_q[j])
+          match = 1'b0;
+      if (order == SWEEP_FRAMES)
+        idle_copy = trial;
+      if (match) begin
+        outcome = order;
+        sweep_state = trial;
+      end
+    end
+    if (outcome < 0)
+      fail($sformatf("%s: lane %0d matches no allowed copy point, weights read%s, after a copy while idle%s",
+                     where, SWEEP_LANE, weight_list(read_back), weight_list(idle_copy)));
+  endtask
+
+  task automatic reload_sweep();
+    int outcomes [SWEEP_OFFSETS];
+    int first_idle = -1;
+
+    where = "reload: adapting lane";
+    sweep_state = '{default: 0};
+    sweep_state.lfsr = 16'hace1;
+    prog = {ahb_wr(A_DELAY + 12'(4 * SWEEP_LANE), {12'h0, 4'd9, 7'h0, 9'(SWEEP_DELAY)}),
+            ahb_wr(A_PARAM, {4'h0, 4'(SWEEP_SHIFT), 4'h0, 12'(SWEEP_GAIN), 4'h0, 4'd3}),
+            ahb_wr(A_CONTROL, 32'h1000 | 32'(1 << SWEEP_LANE))};
+    run_prog();
+    commit_wait(STOPPED_LIMIT);
+    seed_state(sweep_state, 9);
+    sweep_state.mu = 3;
+    repeat (24)
+      sweep_frame(1'b0);
+    ant_idle(DRAIN);
+
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      sweep_trial(offset, (3 + 7 * offset) % 16, 2 + offset % 2, outcomes[offset]);
+      if (first_idle < 0 && outcomes[offset] == SWEEP_FRAMES)
+        first_idle = offset;
+    end
+
+    // the sweep must span the copy, from a pass-start copy to one while idle
+    where = "reload: sweep";
+    if (outcomes[0] == SWEEP_FRAMES || outcomes[SWEEP_OFFSETS - 1] != SWEEP_FRAMES)
+      fail($sformatf("%s: offsets 0 to %0d do not span the copy (first outcome %0d, last %0d)",
+                     where, SWEEP_OFFSETS - 1, outcomes[0], outcomes[SWEEP_OFFSETS - 1]));
+    else
+      $display("reload: copy at a pass start for offsets 0 to %0d, while idle from %0d to %0d",
+               first_idle - 1, first_idle, SWEEP_OFFSETS - 1);
+  endtask
+
   // second thread for the directed parts
   // A fixed process stands in for fork/join, because Verilator 5.046 drops
   // the join variable of a fork when it splits a large inlined function.
@@ -1536,6 +1806,7 @@ module echinacea_tb;
   localparam int JOB_STREAM_150 = 2;
   localparam int JOB_STREAM_UNTIL_RESET = 3;
   localparam int JOB_STREAM_60 = 4;
+  localparam int JOB_SWEEP = 5;
   int beside_job = JOB_NONE;
 
   task automatic run_beside(input int job);
@@ -1554,6 +1825,7 @@ module echinacea_tb;
         JOB_STREAM_150: own_stream(150, N);
         JOB_STREAM_UNTIL_RESET: stream_while_running();
         JOB_STREAM_60: own_stream(60, N);
+        JOB_SWEEP: sweep_resume();
         default: fail($sformatf("unknown background job %0d", beside_job));
       endcase
       beside_job = JOB_NONE;
@@ -1573,6 +1845,8 @@ module echinacea_tb;
 
     if (test == "ahb") begin
       test_ahb();
+    end else if (test == "reload") begin
+      reload_sweep();
     end else begin
       fabric_pulses = test == "reset_fabric";
       run_case(case_name);
