@@ -198,18 +198,25 @@ ci-flow: early check-floorplan check-floorplan-fails check-setup-fails
 CI_OUT := build/ci
 ci:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/echinacea.toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j $(THREADS) \
+	signoff run signoff/echinacea.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function -j $(THREADS) \
 		> $(CI_OUT)/function.log 2>&1 || { tail -n 40 $(CI_OUT)/function.log; exit 1; }
 	@grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' $(CI_OUT)/function.log
+	$(MAKE) four-state four-state-fails
 	$(MAKE) ci-flow OUT=$(CI_OUT)/flow
 
-# the whole flow from a clean build folder, then sign-off
+# the whole flow from a clean build folder, then sign-off and the own
+# checks, which all run even when one fails
 signoff:
 	rm -rf $(OUT)
 	$(MAKE) finish OUT=$(OUT)
-	signoff run signoff/echinacea.toml -D out=$(OUT) --out $(OUT)/signoff -j $(THREADS) > $(LOGS)/signoff.log 2>&1 \
-		|| { grep -E '^(FAIL|ERROR) |^SIGNOFF' $(LOGS)/signoff.log; exit 1; }
-	@grep -E '^SIGNOFF' $(LOGS)/signoff.log
+	status=0; \
+	signoff run signoff/echinacea.toml -D out=$(OUT) --out $(OUT)/signoff -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	grep -E '^(FAIL|ERROR) |^SIGNOFF' $(LOGS)/signoff.log; \
+	$(MAKE) scan-shift OUT=$(OUT) || status=1; \
+	$(MAKE) four-state || status=1; \
+	CHECK_ODB=$(OUT)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || status=1; \
+	grep -v '^\[INFO' $(LOGS)/check_floorplan_final.log; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -45,15 +45,16 @@ elaboration. The ring spans 512 samples, 29.3 us at 17.5 Msps and 21.9 us at
 the station's 23.3 Msps.
 
 The planned size of about 31,000 cells as placed is corrected to about
-72,000 (58,000 after synthesis and scan replacement, of which 8,850 are
+78,000 (63,000 after synthesis and scan replacement, of which 9,350 are
 flip-flops). The plan's unit estimates were low: each weight bank takes
-about 1,230 cells for its 144 accumulator bits, two update units and the
-staging of their results (10,000 planned for all twelve, 14,800 measured),
-the LMS error unit about 6,900 with 1,320 flip-flops (4,900 planned), and
-the combiner about 4,100 (2,500 planned). The kit's fanout limit of 8 adds
-about 6,800 buffers at placement. Function is neither cut nor padded to
-reach a count. The weight-write path gained a prefix adder and per-bank
-copies of mu and of the update phases for its timing margin.
+more than 1,200 cells for its 144 accumulator bits, two update units, their
+registered operands and the staging of their results (10,000 planned for
+all twelve), the LMS error unit about 6,900 with 1,320 flip-flops (4,900
+planned), and the combiner about 4,100 (2,500 planned). The kit's fanout
+limit of 8 adds about 13,800 buffers at placement. Function is neither cut
+nor padded to reach a count. The weight-write path gained a prefix adder, a
+one-hot copy of mu in each bank, a weight operand registered one cycle
+ahead and prefix adders in the form stage for its timing margin.
 
 Frames and passes
 -----------------
@@ -354,20 +355,21 @@ Floorplan
 
 The outline is a rectangle at 1.6:1, long axis west to east. Its core area
 is the standard-cell area of the netlist after scan replacement plus the
-twelve SRAMs, divided by 0.51. The figures below come from run
-``place6-ks`` at six MAC units (see the run records). The outline is fixed
-at RTL freeze.
+twelve SRAMs, divided by 0.51. The figures below are those of the frozen
+netlist (run ``base``, see the run records). The outline was fixed at RTL
+freeze and is given to the flow as a die size, so that the final drop is
+placed in the same outline and pins.
 
 ============================== ==========================================
 item                           value
 ============================== ==========================================
-standard cells after scan      1,002,636 um2 (58,060 cells)
+standard cells after scan      1,068,921 um2 (63,139 cells)
 SRAMs                          12 x 416.64 x 118.78 um = 593,862 um2
-core                           2,247.84 x 1,394.82 um (3,135,332 um2)
-die                            2,268.00 x 1,417.50 um (1.600:1)
-utilization at the floorplan   50.9 %
+core                           2,290.08 x 1,421.28 um (3,254,845 um2)
+die                            2,310.24 x 1,443.96 um (1.600:1)
+utilization at the floorplan   51.1 %
 SRAM block                     843.36 um wide, two columns of six
-channels A, B and C            220.7 um high
+channels A, B and C            229.53 um high
 ============================== ==========================================
 
 The SRAMs fill the west end as two columns of six, flush with the west,
@@ -441,3 +443,11 @@ module                       function
 ``cmb_reset_sync``           reset synchronizer with test bypass
 ``cmb_clock_gate``           wrapper of ``sg13g2_slgcp_1``
 ============================ =============================================
+
+RTL freeze
+----------
+
+The base RTL is frozen at commit ``b9bf1c4``, with the outline of the
+floorplan table above. From there on, a change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and the coverage check runs in
+CI.
