@@ -62,6 +62,10 @@ run              case        content                                            
 ``reset_fabric`` fabric      ``hresetn`` pulsed during an adapting stream, with    R5, R17, R19
                              the request toggle at 1, during a commit, and a
                              write in the first ``hclk`` cycle after the release
+``reload``       (directed)  a reload of an adapting lane (new fraction and mu),   R8, R9
+                             committed while idle, with the stream resumed at 24
+                             offsets around the copy; outputs and weights must
+                             match one copy point that the interface allows
 ================ =========== ===================================================== ==============
 
 The ``ahb`` run also reads every unmapped address one bit away from STATUS
@@ -73,7 +77,7 @@ request toggle at 1.
 
 The testbench and the cases are written from the specification and the
 interface description. The mutants check of the sign-off command runs the
-same eight runs against injected faults. One mutant survives: ``idle_reg``
+same nine runs against injected faults. One mutant survives: ``idle_reg``
 in ``cmb_sched`` stuck at 1, which only lets a ``clk``-register read be
 copied as soon as its request arrives rather than after the next pass start.
 The interface gives only upper limits on read time, and a weight changes only
@@ -94,10 +98,42 @@ automatic slip requires:
 * The slip counts and SLIP_EN, with a slip in the same pass as a commit and
   as a weight read.
 
-Not yet run
------------
+The ``reload`` run has its own reference of the one adapting lane, written
+from the specification, because the copy point moves with the offset. Its
+sweep must span a pass-start copy and an idle copy, or the run fails. It was
+seen to fail on a weight bank whose registered weight operand misses the
+seed on the edge of an idle copy.
 
-Gate-level simulation of the netlists, line and branch coverage, the
-four-state simulation with no unknown control output after reset, and the
-scan shift simulation belong to the first full pass to GDS and have not been
-run on this revision.
+Coverage
+--------
+
+``signoff run --only coverage`` reaches 100% of the RTL's lines and branches
+over the nine runs, with no exclusion, on the frozen RTL. It runs in CI.
+
+Own checks
+----------
+
+Two short checks cover what the sign-off command does not.
+
+``make four-state`` simulates the RTL in Icarus with X on every input until
+both resets are asserted. After release it keeps the AHB-Lite port idle for
+300 ``hclk`` cycles, then reads registers, commits and streams 80 frames on
+three lanes. ``comb_valid``, ``comb_i``, ``comb_q`` and ``scan_out`` must be
+known at every ``clk`` edge from the end of the reset synchronizer, and
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` at every ``hclk`` edge
+after ``hresetn`` rises. ``make four-state-fails`` removes the reset of the
+``ahb_hreadyout`` register in a copy and must see the check fail. Both run in
+CI. A reset of one domain alone and ``test_mode`` high are not covered here.
+
+``make scan-shift`` simulates shift mode on a gate-level netlist
+(``6_final.v`` by default) in Icarus with the kit's cell models. Both clocks
+run in phase at 40 ns with ``test_mode`` and ``scan_en`` high. A random
+pattern, then all zeros, all ones and an alternating pattern, go into every
+``scan_in``, and each ``scan_out`` must repeat its input exactly the chain
+length later, as the flow's chain report gives it. The scan flip-flops get a
+1 ns output delay through small wrappers, because zero-delay clock buffers
+behind the tree otherwise race the data in Icarus and bits are lost.
+``make scan-shift-fails`` ties the scan input of one chain's last flip-flop
+high and must see that chain, and only that one, fail. Capture cycles, the
+switching of ``scan_en`` and the SRAM test paths are not covered.
+
