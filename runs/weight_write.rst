@@ -81,3 +81,57 @@ pipeline and needs its own review against seed loads at idle copies.
 ``place6-mu`` also dropped ABC's buffering and sizing from synthesis, which
 changed the mapped netlist and its outline slightly. Bench and mutants passed
 after every change.
+
+Registered operand, one-hot mu, prefix form adders
+--------------------------------------------------
+
+Each update unit now registers its weight operand one cycle ahead, selected
+by the form phase instead of the apply phase. A seed load on the same edge,
+which an idle copy can make at edge 0, passes its seed straight to the
+operand register. The ``reload`` bench run covers that edge and was seen to
+fail without the bypass. Run ``place6-op`` (die still derived, 2292.00 x
+1432.62 um) moved the worst path to the bank's ``mu`` register, whose
+1.4 ns of buffering fed the barrel shifter::
+
+   Startpoint: lane[8].weight_bank.mu[0]$_DFFE_PN0P_
+   1.71 ^ place36213/X (sg13g2_buf_1)        mu reaches the shifter
+                                    -0.09   slack (VIOLATED)
+
+The copy of ``mu`` is now one-hot (ten selects, since a 10-bit step shifted
+by 9 or more keeps only its sign), which makes the shift and the rounding
+carry one AND-OR level. The two ripple adders of the form stage became plain
+``+``, because that stage, fed by the late frame start, was the worst path
+after global routing of the old netlist (-1.36 ns before repair, into
+``formed_carry[9]``). Run ``place6-oh`` then showed the rounding carry that
+the LMS error unit forms from ``cdc.cfg_mu`` and the dither and sends to all
+24 update units::
+
+   Startpoint: cdc.cfg_mu[3]$_DFFE_PN0P_
+   1.84 ^ place34799/X (sg13g2_buf_2)        carry reaches the bank
+                                    -0.13   slack (VIOLATED)
+
+Both sums, with and without the rounding carry, are now formed and the carry
+selects one. In the netlist of run ``base`` that structure is gone again:
+ABC's delay mapping does not see the broadcast's wire delay, rebuilt the two
+sums as one adder with the carry entering at bit 0, and only 83 cells were
+added. The frozen RTL keeps the carry select.
+
+========================= ========= ========= ========= ============ ======== ===========
+run                       clk WNS   clk TNS   hclk WNS  weight write cells    weight-bank
+                          (ns)      (ns)      (ns)      (ns)         placed   density
+========================= ========= ========= ========= ============ ======== ===========
+``place6-scan``, before   -0.177    -4.895    -0.144    -0.052       72,184   0.582/0.444
+``place6-op``, operand    -0.745    -4.450    -0.213    -0.086       73,738   0.569/0.444
+``place6-oh``, one-hot    -0.262    -4.335    -0.035    -0.128       77,478   0.574/0.449
+``base``, carry select    -0.346    -9.136    -0.204    -0.162       77,644   0.565/0.449
+========================= ========= ========= ========= ============ ======== ===========
+
+The ``clk`` figure of ``place6-op`` is one SRAM enable behind a NOR3 that
+placement left 23.9 ns of slew on, which the tree stage's repair removes. At
+run ``base`` the paths into the accumulators lie between -0.16 and +0.32 ns
+from every start point (rounding carry, one-hot ``mu``, the formed step and
+the frame start), so the whole apply stage, not one input, is about 6.5 ns
+deep. The 0.5 ns margin stays open. It needs the apply stage split over two
+cycles, which moves the last phase past the pass start, or the rounding
+carry kept out of ABC's restructuring. Neither was tried before RTL freeze.
+
