@@ -10,6 +10,6 @@ place6-cs,2026-12-20,444bd74,place,-0.222,-23.127,-0.144,,,,70170,51.1,rounding 
 place6-ks,2026-12-20,2c5c836,place,-0.190,-3.938,-0.144,,,,72017,50.9,low weight add as a prefix adder with the rounding carry as carry-in; weight write -0.035 ns; weight-bank density 0.582 against 0.444
 place6-ph,2026-12-20,1f0dbe7,place,-0.110,-0.932,-1.045,,,,71349,51.1,apply phases registered in each bank; weight write -0.039 ns; hclk read path -1.045 ns; reverted in 225e608
 place6-scan,2026-12-20,03e341c,place,-0.177,-4.895,-0.144,,,,72184,50.9,scan chains stitched after global placement; CI run from a clean clone; weight write -0.052 ns; weight-bank density 0.582 against 0.444
-place6-op,2026-12-21,86c0271,place,-0.745,-4.450,-0.213,,,,73738,50.9,weight operand registered a cycle ahead (working copy before b9bf1c4); weight write -0.086 ns; one SRAM enable left with 23.9 ns slew; weight-bank density 0.569 against 0.444
+place6-op,2026-12-21,86c0271,place,-0.745,-4.450,-0.213,,,,73738,51.1,weight operand registered a cycle ahead (working copy before b9bf1c4); weight write -0.086 ns; one SRAM enable left with 23.9 ns slew; weight-bank density 0.569 against 0.444
 place6-oh,2026-12-21,86c0271,place,-0.262,-4.335,-0.035,,,,77478,51.0,one-hot mu and prefix form adders (working copy before b9bf1c4); weight write -0.128 ns; weight-bank density 0.574 against 0.449
 base,2026-12-21,b9bf1c4,place,-0.346,-9.136,-0.204,,,,77644,51.1,frozen RTL and outline 2310.24 x 1443.96 um; weight write -0.162 ns; weight-bank density 0.565 against 0.449
