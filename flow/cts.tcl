@@ -23,10 +23,10 @@ foreach inst [$block getInsts] {
 
 # clock trees
 # Liberty limits every net to a fanout of 8, clock nets too. The clock gates
-# are balanced with the registers, not ahead of them by their branch's
-# delay. Gate enables start from registers at the tree's full latency, and
-# placed ahead they missed by 1.9 ns, against 1.0 ns balanced.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# are clocked ahead of the free registers by their branch's delay, so that
+# gated and free registers are balanced. Their enables are registered a
+# cycle ahead and can take the earlier edge.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

@@ -9,7 +9,7 @@ module cmb_sched #(
     output [18:1]  frame_step,
     output [8:0]   write_pointer,
     output         idle,
-    output         commit_ready,
+    output         commit_ready_next,
     output         commit_now,
     output         read_now
 );
@@ -23,6 +23,7 @@ module cmb_sched #(
     reg         ready;
 
     wire        idle_next;
+    wire        ready_next;
 
     // frame steps
     assign frame_step = {step, frame_start};
@@ -65,14 +66,16 @@ module cmb_sched #(
     // copy and read slots
     // An idle copy is withheld in a cycle where a frame starts, because frame_start
     // is only known within that cycle and the frame has already used the old lane enables.
+    assign ready_next = commit_pending & ~commit_now & (frame_step[3] | idle_next);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             ready <= 1'b0;
         else
-            ready <= commit_pending & ~commit_now & (frame_step[3] | idle_next);
+            ready <= ready_next;
     end
 
-    assign commit_ready = ready;
+    assign commit_ready_next = ready_next;
     assign commit_now = ready & commit_pending & ~frame_start;
     assign read_now = read_pending & (frame_step[5] | idle_reg);
 

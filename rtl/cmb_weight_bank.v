@@ -6,6 +6,7 @@ module cmb_weight_bank #(
     input           scan_en,
     input   [4:1]   frame_step,
     input           commit_now,
+    input           commit_ready_next,
     input           lane_en,
     input           adapt_en,
     input   [3:0]   bank_mu,
@@ -38,9 +39,10 @@ module cmb_weight_bank #(
     wire [143:0] staged;
     wire [71:0] seed;
     reg  [9:0] mu_select;
-    wire update;
     wire seed_ok;
     wire seed_now;
+    reg  seed_planned;
+    reg  weight_enable;
     wire weight_clk;
 
     // The weight-write add covers the low ten bits only, and the upper bits
@@ -228,16 +230,27 @@ module cmb_weight_bank #(
     endgenerate
 
     // weight clock
-    // The seed term uses commit_now rather than commit_ready. With
-    // commit_ready the clock would also run when a frame start withholds an
-    // idle copy, and every weight bit would need a hold path for that edge.
-    assign update = frame_step[4] & lane_en & adapt_en & (&tap_valid);
+    // The gate enable is registered a cycle ahead, so that the gated branch
+    // can be clocked as early as its insertion delay needs. A copy at a pass
+    // start is known then, but an idle copy can still be withheld by a frame
+    // start in its own cycle. The clock then runs with no copy, and the
+    // weights keep their value on that edge.
     assign seed_ok = bank_lane_en & (~lane_en | bank_reload);
     assign seed_now = commit_now & seed_ok;
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seed_planned <= 1'b0;
+            weight_enable <= 1'b0;
+        end else begin
+            seed_planned <= commit_ready_next & seed_ok;
+            weight_enable <= (frame_step[3] & lane_en & adapt_en & (&tap_valid)) | (commit_ready_next & seed_ok);
+        end
+    end
+
     cmb_clock_gate weight_gate (
         .clk         (clk),
-        .enable      (update | seed_now),
+        .enable      (weight_enable),
         .test_enable (scan_en),
         .gated_clk   (weight_clk)
     );
@@ -264,8 +277,8 @@ module cmb_weight_bank #(
             always @(posedge weight_clk or negedge rst_n) begin
                 if (!rst_n)
                     value <= 18'd0;
-                else if (seed_now)
-                    value <= seed_value;
+                else if (seed_planned)
+                    value <= loading[c*18 +: 18];
                 else
                     value <= staged[c*18 +: 18];
             end

@@ -71,7 +71,7 @@ module echinacea #(
     wire [18:1]    frame_step;
     wire [8:0]     write_pointer;
     wire           idle;
-    wire           commit_ready;
+    wire           commit_ready_next;
     wire           commit_now;
     wire           read_now;
 
@@ -196,7 +196,7 @@ module echinacea #(
         .frame_step     (frame_step),
         .write_pointer  (write_pointer),
         .idle           (idle),
-        .commit_ready   (commit_ready),
+        .commit_ready_next (commit_ready_next),
         .commit_now     (commit_now),
         .read_now       (read_now)
     );
@@ -207,6 +207,7 @@ module echinacea #(
         for (a = 0; a < 12; a = a + 1) begin : lane
             wire        ring_clk;
             wire        tap_clk;
+            reg         tap_enable;
             wire        lane_stop;
             wire [15:0] read_sample;
             wire        read_valid;
@@ -221,9 +222,16 @@ module echinacea #(
                 .gated_clk   (ring_clk)
             );
 
+            // tap line shift enable, a cycle ahead of the pass start
+            always @(posedge clk or negedge rst_sync_n)
+                if (!rst_sync_n)
+                    tap_enable <= 1'b0;
+                else
+                    tap_enable <= cfg_lane_en[a] & frame_step[3];
+
             cmb_clock_gate tap_gate (
                 .clk         (clk),
-                .enable      (cfg_lane_en[a] & frame_step[4]),
+                .enable      (tap_enable),
                 .test_enable (scan_en),
                 .gated_clk   (tap_clk)
             );
@@ -264,6 +272,7 @@ module echinacea #(
                 .scan_en      (scan_en),
                 .frame_step   (frame_step[4:1]),
                 .commit_now   (commit_now),
+                .commit_ready_next (commit_ready_next),
                 .lane_en      (cfg_lane_en[a]),
                 .adapt_en     (cfg_adapt_en),
                 .bank_mu      (bank_mu),
