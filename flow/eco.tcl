@@ -47,8 +47,16 @@ if {$setup_failing || $hold_failing} {
     }
 
     # repair on extracted parasitics
+    # The resizer builds new buffer trees from the parasitics source that
+    # estimate_parasitics last set. From the global routes of the routed
+    # database it stopped on a net whose guides reach one of its two pins
+    # (RSZ-0074), so new nets are estimated from placement, and the
+    # extracted parasitics are read again over that for every other net.
     remove_fillers
     global_route -start_incremental
+    estimate_parasitics -placement
+    read_spef $out/5_2_route.spef
+    repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     source flow/rebuffer_chains.tcl
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
