@@ -348,7 +348,10 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``cmb_clock_gate``, with the test
 enable on ``scan_en`` and registered enables. Each lane has three: the ring
 registers by lane enable, the tap line by lane enable and the shift edge, and
 the weight bank by lane enable and an update or seed load at that edge, so
-weights are clocked at most once a sample.
+weights are clocked at most once a sample. Each enable is loaded a cycle
+ahead of its edge. The weight-bank enable is also set for an idle copy that
+a frame start in its own cycle withholds, and the weights then keep their
+value on that edge.
 
 Floorplan
 ---------
@@ -447,7 +450,9 @@ module                       function
 RTL freeze
 ----------
 
-The base RTL is frozen at commit ``b9bf1c4``, with the outline of the
+The base RTL is frozen at commit ``648af46``, with the outline of the
 floorplan table above. From there on, a change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and the coverage check runs in
-CI.
+CI. The freeze was first declared at ``b9bf1c4``. The routed timing of that
+netlist then called for registered clock-gate enables (see the run record
+of the clock-gate enables), which ``648af46`` adds in the same outline.
