@@ -49,3 +49,42 @@ cycle and let the gated branches return to the free registers' latency.
 Hold at the fast corner was repaired with the gated registers late, which
 costs hold buffers on paths from free into gated registers, scan paths
 included.
+
+Routed timing with the gates balanced
+-------------------------------------
+
+The first detailed route (run ``route-trial``, the netlist of commit
+2c5c836 with the tree above) had no DRC and no antenna violation, but its
+extracted timing at the slow corner was far from the tree stage's::
+
+   slow  setup clk   WNS  -2.091 ns  TNS  -150.229 ns  failing 528
+   slow  setup hclk  WNS  -2.192 ns  TNS   -10.764 ns  failing 8
+   fast  hold  clk   WNS  -0.190 ns  TNS    -1.296 ns  failing 24
+
+The worst ``clk`` path runs from the shared write pointer, on a free
+branch, to a read pointer behind lane 10's ring gate, whose clock arrives
+1.3 ns later. Hold repair had put nine ``sg13g2_dlygate4sd3_1`` cells on it,
+about 0.7 ns each at the slow corner::
+
+   2.59 ^ lane[0].ring.write_pointer[1]$_DFFE_PN0P_/Q
+   3.28 ^ hold43902/X (sg13g2_dlygate4sd3_1)
+   ...
+  12.03 v hold42985/X (sg13g2_dlygate4sd3_1)
+                                 -2.09   slack (VIOLATED)
+
+Every path from a free register into a gated one needs as much delay as the
+gated branch is late, so the late gated branches, not the logic, set these
+figures. The ``hclk`` figure is a placement buffer (``sg13g2_buf_1``
+driving 0.38 pF) that the ECO stage's repair is there to fix; that stage
+stopped with RSZ-0074 on its first run.
+
+Fix
+---
+
+Commit 648af46 registers the enables of the tap-line and weight-bank gates a
+cycle ahead (the ring gate already had a register, the lane enable), and the
+tree is built without ``-no_insertion_delay`` again, so that the gates are
+clocked ahead of their branches and gated registers are balanced with the
+free ones. The netlist of commit b9bf1c4 had reached the tree stage at
+-0.636 ns with 658 hold buffers (run ``base-b9``) when it was stopped for
+this change.
