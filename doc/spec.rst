@@ -45,8 +45,8 @@ elaboration. The ring spans 512 samples, 29.3 us at 17.5 Msps and 21.9 us at
 the station's 23.3 Msps.
 
 The planned size of about 31,000 cells as placed is corrected to about
-78,000 (63,000 after synthesis and scan replacement, of which 9,350 are
-flip-flops). The plan's unit estimates were low: each weight bank takes
+80,000 (65,200 after synthesis and scan replacement, of which about 9,400
+are flip-flops). The plan's unit estimates were low: each weight bank takes
 more than 1,200 cells for its 144 accumulator bits, two update units, their
 registered operands and the staging of their results (10,000 planned for
 all twelve), the LMS error unit about 6,900 with 1,320 flip-flops (4,900
@@ -366,13 +366,13 @@ placed in the same outline and pins.
 ============================== ==========================================
 item                           value
 ============================== ==========================================
-standard cells after scan      1,068,921 um2 (63,139 cells)
+standard cells after scan      1,092,987 um2 (65,235 cells)
 SRAMs                          12 x 416.64 x 118.78 um = 593,862 um2
-core                           2,290.08 x 1,421.28 um (3,254,845 um2)
-die                            2,310.24 x 1,443.96 um (1.600:1)
-utilization at the floorplan   51.1 %
+core                           2,308.32 x 1,432.62 um (3,306,945 um2)
+die                            2,328.48 x 1,455.30 um (1.600:1)
+utilization at the floorplan   51.0 %
 SRAM block                     843.36 um wide, two columns of six
-channels A, B and C            229.53 um high
+channels A, B and C            233.31 um high
 ============================== ==========================================
 
 The SRAMs fill the west end as two columns of six, flush with the west,

@@ -26,34 +26,17 @@ set hold_failing [expr {[failing slow min] + [failing fast min]}]
 puts "routed database: setup failing [expr {$setup_failing > 0}], hold failing [expr {$hold_failing > 0}]"
 
 if {$setup_failing || $hold_failing} {
-    # connections and places before the repair
-    proc net_state {} {
-        set state [dict create]
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getSigType] ne "SIGNAL"} continue
-            set pins {}
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                lappend pins [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-            }
-            dict set state [$net getName] $pins
-        }
-        return $state
-    }
-    set before [net_state]
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
     # repair on extracted parasitics
-    # The resizer builds new buffer trees from the parasitics source that
-    # estimate_parasitics last set. From the global routes of the routed
-    # database it stopped on a net whose guides reach one of its two pins
-    # (RSZ-0074), so new nets are estimated from placement, and the
-    # extracted parasitics are read again over that for every other net.
+    # Incremental global routing on the routed database stopped the resizer
+    # twice (RSZ-0074, then GRT-0703), so new nets are estimated from
+    # placement, the extracted parasitics are read again over that for
+    # every other net, and the block is routed again afterwards.
     remove_fillers
-    global_route -start_incremental
     estimate_parasitics -placement
     read_spef $out/5_2_route.spef
     repair_design
@@ -62,7 +45,7 @@ if {$setup_failing || $hold_failing} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
     # Only new and resized cells may move. Every other cell is locked while
-    # they are legalized, so that the routing around them stays.
+    # they are legalized.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -76,25 +59,26 @@ if {$setup_failing || $hold_failing} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
 
-    # reroute the nets whose pins changed or moved
-    set after [net_state]
+    # route again
+    # New guides for every net, and every signal wire drawn anew from them.
     set rerouted 0
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr rerouted
         }
-        incr rerouted
     }
-    puts "nets rerouted: $rerouted"
-    global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-
+    puts "wires removed for routing: $rerouted"
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file $out/reports/eco_congestion.rpt
     detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt
-    filler_placement $::env(FILL_CELLS)
-    global_connect
     check_antennas -report_file $out/reports/eco_antennas.rpt
 
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

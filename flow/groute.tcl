@@ -69,9 +69,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
-# Setup is left to the ECO stage on extracted parasitics. The global-route
-# estimates read clk 1.3 ns worse than the tree stage on the same cells, and
-# setup repair against them had not finished its first pass after 20 minutes.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+source flow/rebuffer_chains.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -38,7 +38,7 @@ PASS_BUFFER := sg13g2_buf_1 A X
 # A fixed outline is given as die width and height in um. Left empty, it
 # is derived from the utilization. The outline is frozen with the RTL, at
 # the figure that 51% gave for the frozen netlist.
-DIE_SIZE := 2310.24 1443.96
+DIE_SIZE := 2328.48 1455.30
 CORE_UTILIZATION := 0.51
 ASPECT_RATIO := 1.6
 CORE_MARGIN := 10.0
