@@ -27,8 +27,8 @@ R3    high     Errors reached the weights at a fixed        A three-entry sign q
                input period of 7 and one at 14 or more.     pass three before it.
 R4    high     Reads outside the written history reached    Each tap carries a valid flag, set when the  bench ``lanes`` (delay raised
                the sum and the weights (a delay raised      read lies within the samples written since   from 10 to 400, enable at
-               mid-stream, a lane enabled at d = 511).      enable; contribution and update need valid   d = 511); four-state run
-                                                            taps. Delay in force held within 0 to 511.   (open)
+               mid-stream, a lane enabled at d = 511).      enable; contribution and update need valid   d = 511); ``make four-state``
+                                                            taps. Delay in force held within 0 to 511.   (RTL, no X at the outputs)
 R5    high     The bank was copied on leaving reset         The bank is copied only through the          bench ``reset_sample``,
                without a handshake (torn delay words), and  handshake; leaving a sample reset triggers   ``reset_fabric``
                a fabric reset cleared the bank under a      a commit from the ``hclk`` side; a fabric
@@ -39,8 +39,9 @@ R7    medium   The I/O latency 18 + N d holds only at the   The output of pass k
                full input rate.                             cycles after frame k + d is registered.      N + 1, irregular; d = 0, 1,
                                                                                                          511)
 R8    medium   One gate on ring and tap line broke the      Ring gated by lane enable, tap line by       bench ``lanes`` (seed load with
-               access slots; the weight gate lost seed      enable and shift edge, weight bank by        adaptation off and at enable)
-               loads with adaptation off.                   enable and an update or seed load.
+               access slots; the weight gate lost seed      enable and shift edge, weight bank by        adaptation off and at enable),
+               loads with adaptation off.                   enable and an update or seed load, each      ``reload`` (idle copy at the
+                                                            enable registered a cycle ahead.             first sample's edge)
 R9    medium   A new fraction reseeded the weights about    Seeds load on enable and on the reload bit   bench ``lanes`` (fraction
                every 1.8 s and lost the adapted phase.      only.                                        change against reload)
 R10   high     With AHB inputs registered, the first        The slave decodes the address phase          bench ``ahb`` (protocol
