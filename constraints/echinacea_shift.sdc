@@ -58,3 +58,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# hresetn also reaches the clk side of the fabric reset state, and the
+# tester's 10.0 ns input delay is counted in the arrival at the port, so its
+# bound is that delay plus the crossing bound.
+set_max_delay 17.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
