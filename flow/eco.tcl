@@ -78,7 +78,18 @@ if {$setup_failing || $hold_failing} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_report_file $out/reports/eco_congestion.rpt
-    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt
+    set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt]
+    detailed_route {*}$arguments
+
+    # antennas after routing, as in the routing stage
+    # Routed again without repair, the block had 48 nets over the ratio.
+    for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        detailed_route {*}$arguments
+    }
     check_antennas -report_file $out/reports/eco_antennas.rpt
 
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
