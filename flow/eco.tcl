@@ -92,12 +92,18 @@ if {$setup_failing || $hold_failing} {
     }
     check_antennas -report_file $out/reports/eco_antennas.rpt
 
+    # The database is written before extraction, which drops the router's
+    # patches (15,393 minimum-area markers on Metal2 when written after it).
+    write_db $out/6_eco.odb
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $out/6_eco.spef
     read_spef $out/6_eco.spef
+} else {
+    # Nothing to repair. The extraction above has dropped the patches from
+    # the database in memory, so the routed file is taken as it is.
+    file copy -force $out/5_2_route.odb $out/6_eco.odb
 }
 
-write_db $out/6_eco.odb
 set stage eco
 source flow/timing_report.tcl
 source flow/clock_report.tcl

@@ -57,6 +57,17 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# clock nets at single spacing
+# With the gates ahead of their branches, the gated ring and tap-line trees
+# cross the SRAM channels. Their double spacing left 1,286 gcells over
+# capacity there (Metal4 1,056, Metal2 224), and the router took three rounds
+# of 50 iterations dropping the rule net by net.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # global routing
 set congestion $out/reports/groute_congestion.rpt
 file delete $congestion
