@@ -80,8 +80,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-source flow/rebuffer_chains.tcl
+# Setup is left to the ECO stage on extracted parasitics. On the frozen
+# netlist the global-route estimates read -2.12 ns with 3,266 failing
+# endpoints against -0.11 ns and 60 after the tree, and repair against them
+# had not finished a pass on either netlist after 20 minutes.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
