@@ -28,14 +28,14 @@ arrive about 0.8 ns after the free ones, which the weight update paths
 (into gated registers) can take. The figures below are from the tree alone,
 before any repair, at the slow corner with placement parasitics.
 
-========================== ========= ========= ========== ===========
+========================== ========= ========== ========== ===========
 tree                       free mean gated mean setup WNS  setup TNS
-========================== ========= ========= ========== ===========
-distance 100 um, default   2.43 ns   2.37 ns   -1.98 ns   not read
-distance 200 um, default   2.10 ns   2.05 ns   -1.91 ns   -362 ns
-distance 400 um, default   1.91 ns   1.95 ns   -1.90 ns   -324 ns
-distance 100 um, balanced  2.26 ns   3.04 ns   -0.99 ns   -79 ns
-========================== ========= ========= ========== ===========
+========================== ========= ========== ========== ===========
+distance 100 um, default   2.43 ns   2.37 ns    -1.98 ns   not read
+distance 200 um, default   2.10 ns   2.05 ns    -1.91 ns   -362 ns
+distance 400 um, default   1.91 ns   1.95 ns    -1.90 ns   -324 ns
+distance 100 um, balanced  2.26 ns   3.04 ns    -0.99 ns   -79 ns
+========================== ========= ========== ========== ===========
 
 Distances above 100 um left buffers with 16 and 32 loads, against the
 Liberty fanout limit of 8, so the distance stayed at 100 um.

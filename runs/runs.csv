@@ -12,4 +12,13 @@ place6-ph,2026-12-20,1f0dbe7,place,-0.110,-0.932,-1.045,,,,71349,51.1,apply phas
 place6-scan,2026-12-20,03e341c,place,-0.177,-4.895,-0.144,,,,72184,50.9,scan chains stitched after global placement; CI run from a clean clone; weight write -0.052 ns; weight-bank density 0.582 against 0.444
 place6-op,2026-12-21,86c0271,place,-0.745,-4.450,-0.213,,,,73738,51.1,weight operand registered a cycle ahead (working copy before b9bf1c4); weight write -0.086 ns; one SRAM enable left with 23.9 ns slew; weight-bank density 0.569 against 0.444
 place6-oh,2026-12-21,86c0271,place,-0.262,-4.335,-0.035,,,,77478,51.0,one-hot mu and prefix form adders (working copy before b9bf1c4); weight write -0.128 ns; weight-bank density 0.574 against 0.449
-base,2026-12-21,b9bf1c4,place,-0.346,-9.136,-0.204,,,,77644,51.1,frozen RTL and outline 2310.24 x 1443.96 um; weight write -0.162 ns; weight-bank density 0.565 against 0.449
+base-b9,2026-12-21,b9bf1c4,place,-0.346,-9.136,-0.204,,,,77644,51.1,frozen RTL and outline 2310.24 x 1443.96 um; weight write -0.162 ns; weight-bank density 0.565 against 0.449
+route-trial,2026-12-21,2c5c836,cts,-0.064,-0.300,-0.130,0.046,,,79986,50.9,netlist of place6-scan; tree with gates balanced against the registers; repair at both corners
+route-trial,2026-12-21,2c5c836,groute,-1.827,-350.259,-1.098,-0.311,0,,80541,50.9,hold repair only; overflow 0 after 17 extra iterations
+route-trial,2026-12-21,2c5c836,route,-2.091,-150.229,-2.192,-0.190,0,0,80541,50.9,extracted; detailed route 30 min on 8 threads; 0 antenna violations after the rounds
+route-trial,2026-12-21,2c5c836,eco,-1.236,-130.737,-0.913,-0.020,0,0,80712,50.9,repair on extracted parasitics and a second full route; no antenna round; written after extraction
+route-trial,2026-12-21,2c5c836,signoff,-2.025,,,-0.050,,79022,83010,50.9,signoff 1.6d whole run: FAIL; lvs ir power sdc crossings equiv pass; drc and routing mostly minimum area from dropped patches
+base-b9,2026-12-21,b9bf1c4,cts,-0.636,-96.042,-0.326,0.047,,,86200,51.1,gates balanced; gated registers 0.8 ns late; 658 hold buffers; stopped for the registered gate enables
+base,2026-12-21,648af46,place,-0.196,-8.276,-0.025,,,,80730,51.0,frozen RTL and outline 2328.48 x 1455.30 um; weight write -0.147 ns; weight-bank density 0.570 against 0.452; same figures as CI at 3fa7d44
+base,2026-12-21,648af46,cts,-0.105,-1.615,-0.033,0.049,,,86772,51.0,gates ahead of their branches; free and gated mean arrivals 2.55 and 2.49 ns
+base,2026-12-21,648af46,groute,,,,,18,,,51.0,global route left 18 gcells over capacity in the SRAM channels; hold repair on routed estimates started at -2.08 ns and was stopped

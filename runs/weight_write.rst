@@ -111,7 +111,7 @@ the LMS error unit forms from ``cdc.cfg_mu`` and the dither and sends to all
                                     -0.13   slack (VIOLATED)
 
 Both sums, with and without the rounding carry, are now formed and the carry
-selects one. In the netlist of run ``base`` that structure is gone again:
+selects one. In the netlist of run ``base-b9`` that structure is gone again:
 ABC's delay mapping does not see the broadcast's wire delay, rebuilt the two
 sums as one adder with the carry entering at bit 0, and only 83 cells were
 added. The frozen RTL keeps the carry select.
@@ -123,15 +123,21 @@ run                       clk WNS   clk TNS   hclk WNS  weight write cells    we
 ``place6-scan``, before   -0.177    -4.895    -0.144    -0.052       72,184   0.582/0.444
 ``place6-op``, operand    -0.745    -4.450    -0.213    -0.086       73,738   0.569/0.444
 ``place6-oh``, one-hot    -0.262    -4.335    -0.035    -0.128       77,478   0.574/0.449
-``base``, carry select    -0.346    -9.136    -0.204    -0.162       77,644   0.565/0.449
+``base-b9``, carry select -0.346    -9.136    -0.204    -0.162       77,644   0.565/0.449
+``base``, gate enables    -0.196    -8.276    -0.025    -0.147       80,730   0.570/0.452
 ========================= ========= ========= ========= ============ ======== ===========
 
 The ``clk`` figure of ``place6-op`` is one SRAM enable behind a NOR3 that
-placement left 23.9 ns of slew on, which the tree stage's repair removes. At
-run ``base`` the paths into the accumulators lie between -0.16 and +0.32 ns
+placement left 23.9 ns of slew on, which the tree stage's repair is there to
+remove (that netlist was not taken further). At run ``base-b9`` the paths into the accumulators lie between -0.16 and +0.32 ns
 from every start point (rounding carry, one-hot ``mu``, the formed step and
 the frame start), so the whole apply stage, not one input, is about 6.5 ns
 deep. The 0.5 ns margin stays open. It needs the apply stage split over two
 cycles, which moves the last phase past the pass start, or the rounding
 carry kept out of ABC's restructuring. Neither was tried before RTL freeze.
+
+The frozen netlist (run ``base``, commit 648af46) adds the registered gate
+enables and a hold path on every weight bit for a withheld idle copy. Its
+worst path into the accumulators starts at the formed step and reads
+-0.147 ns.
 
