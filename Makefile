@@ -43,8 +43,8 @@ CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/sram_clock.tcl 
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
 GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
-ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl
-ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl flow/antenna_rounds.tcl
+ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 

@@ -83,13 +83,7 @@ if {$setup_failing || $hold_failing} {
 
     # antennas after routing, as in the routing stage
     # Routed again without repair, the block had 48 nets over the ratio.
-    for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-        remove_fillers
-        repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
-        filler_placement $::env(FILL_CELLS)
-        global_connect
-        detailed_route {*}$arguments
-    }
+    source flow/antenna_rounds.tcl
     check_antennas -report_file $out/reports/eco_antennas.rpt
 
     # The database is written before extraction, which drops the router's

@@ -10,14 +10,7 @@ set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_s
 detailed_route {*}$arguments
 
 # antennas after routing
-# Each repair reroutes the changed nets, so it is bounded.
-for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    detailed_route {*}$arguments
-}
+source flow/antenna_rounds.tcl
 check_antennas -report_file $out/reports/route_antennas.rpt
 
 write_db $out/5_2_route.odb

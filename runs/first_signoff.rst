@@ -75,7 +75,12 @@ registered) and the detours of clock nets through the crowded channels put
 lane 8's capture registers 1.9 ns after the mean arrival, and the same
 channel holds the input registers whose clock pins see 496 ps of slew. The
 electrical misses are SRAM inputs driven across a channel; the bit-mask nets
-carry 16 macro pins and 16 antenna diodes each.
+carry 16 macro pins and 16 antenna diodes each. In the frozen netlist's
+placement (run ``base``) the region west of the SRAM block's east edge holds
+11,714 cells (228,636 um2): rings, 971 tap-line cells, the input stage and
+about 9,300 buffers and unnamed gates. Keeping the tap lines out of the
+channels and sizing the drivers of the SRAM bit-mask and enable nets are the
+next steps.
 
 Not checked
 -----------
