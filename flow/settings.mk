@@ -96,8 +96,10 @@ HOLD_SLACK_MARGIN := 0.05
 SIGNAL_LAYER_TOP := Metal5
 ROUTING_LAYERS := Metal2-Metal5
 # Capacity left to the global router on each layer. Metal2 carries the
-# cells' pin access, so it is kept light to spare the detailed router.
-LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# cells' pin access, so it is kept light to spare the detailed router. With
+# 0.5 on Metal3 the frozen netlist kept 18 gcells over capacity at the east
+# mouth of channel B; 0.4 left none.
+LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15
 ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_MARGIN := 10
 ANTENNA_ROUNDS := 3
