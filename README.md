@@ -77,10 +77,13 @@ Closed:
 
 Open:
 
-- The frozen netlist is not routed. Its global route left 18 gcells over
-  capacity in the SRAM channels, and hold repair on the global-route
-  estimates started at -2.08 ns on scan paths into lane 8's capture
-  registers. It was stopped (`runs/runs.csv`, run base).
+- The frozen netlist is not routed in a landed run. Its global route left 18
+  gcells over capacity at the east mouth of channel B, and hold repair on
+  those estimates did not finish a pass (run base). With the Metal3
+  adjustment at 0.4 the global route has no overflow, hold repair ends at
+  -0.230 ns at the fast corner and setup reads -1.863 ns on the global-route
+  estimates (run base-g2); its detailed route was started after the figures
+  here were written.
 - The SRAM channels are the main layout problem: on the routed trial their
   clock nets detour (input-register clock slew 496 ps, port skew 0.62 ns,
   capture registers 1.9 ns late in shift), and the SRAM inputs across them
