@@ -23,3 +23,4 @@ base,2026-12-21,648af46,place,-0.196,-8.276,-0.025,,,,80730,51.0,frozen RTL and 
 base,2026-12-21,648af46,cts,-0.105,-1.615,-0.033,0.049,,,86772,51.0,gates ahead of their branches; free and gated mean arrivals 2.55 and 2.49 ns
 base,2026-12-21,648af46,groute,,,,,18,,,51.0,global route left 18 gcells over capacity in the SRAM channels; hold repair on routed estimates started at -2.08 ns and was stopped
 base-g2,2026-12-21,648af46,groute,-1.863,-1338.174,-0.959,-0.230,0,,87772,51.0,tree of run base; Metal3 adjustment 0.4 instead of 0.5; hold repair from -2.07 to -0.24 ns; setup left to the ECO stage
+base-g2,2026-12-21,648af46,route,,,,,0,4291,87772,51.0,detailed route on 7 threads stopped for the end of the session in the third iteration; 22497 violations after the first and 4291 after the second

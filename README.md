@@ -82,8 +82,9 @@ Open:
   those estimates did not finish a pass (run base). With the Metal3
   adjustment at 0.4 the global route has no overflow, hold repair ends at
   -0.230 ns at the fast corner and setup reads -1.863 ns on the global-route
-  estimates (run base-g2); its detailed route was started after the figures
-  here were written.
+  estimates (run base-g2). Its detailed route was stopped at the end of the
+  session in the third iteration, at 4,291 violations after the second
+  (the routed trial had about 3,900 there and ended with none).
 - The SRAM channels are the main layout problem: on the routed trial their
   clock nets detour (input-register clock slew 496 ps, port skew 0.62 ns,
   capture registers 1.9 ns late in shift), and the SRAM inputs across them
