@@ -26,6 +26,8 @@ set owner [dict create]
 dict for {lane insts} $weight_members {
     set todo $insts
     set seen [dict create]
+    # each net is read once, as clock, reset and scan nets reach thousands of pins
+    set visited [dict create]
     foreach inst $insts {
         dict set seen $inst 1
         dict set owner $inst $lane
@@ -34,7 +36,9 @@ dict for {lane insts} $weight_members {
         set inst [lindex $todo end]
         set todo [lrange $todo 0 end-1]
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"
+                    || [dict exists $visited $net]} continue
+            dict set visited $net 1
             foreach driver [$net getITerms] {
                 if {![$driver isOutputSignal]} continue
                 set source [$driver getInst]

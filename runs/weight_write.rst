@@ -141,3 +141,95 @@ enables and a hold path on every weight bit for a withheld idle copy. Its
 worst path into the accumulators starts at the formed step and reads
 -0.147 ns.
 
+
+Kept selects after the freeze
+-----------------------------
+
+The synthesis log of run ``base`` shows why every structure for a late
+carry was lost. ``ABC_SCRIPT`` gives ``map`` no delay target, so area
+recovery may slow every cone down to the delay of the slowest one, and ABC
+times its mapped netlist at 2.87 us because no net is buffered in its
+model::
+
+   ABC: WireLoad = "100k"  Gates =  55807 ( 14.0 %)  ...  Delay =2874299.75 ps
+
+The apply stage was mapped for area alone. Yosys had already shared
+``w + shifted`` between the two sums of the carry select, which left an
+increment behind the add, and ABC turned the prefix adder into a ripple.
+
+The apply stage in ``cmb_weight_bank`` is restructured with the same
+registers and the same function. The rounding carry is split into a part
+from the bank's own registers and two enables for the broadcast carry. Each
+half of the low add is formed for both carries in, and the upper bits and
+the limit flags are formed from ``w`` for either carry out of bit 9. These
+nets carry ``keep``, so ABC must build them, and the rounding carry and the
+carry out of the bottom half only select. A SAT miter of the frozen and the
+new module, with every register cut open, found no difference, and it
+reported a difference for each of two faults put in by hand. A first
+version with two whole low sums and no kept nets (``ww_rtl1``) had the
+rounding carry rippling through the add again::
+
+   Startpoint: cdc.cfg_mu[1]$_DFFE_PN0P_
+   2.238 ^ place36064/X (sg13g2_buf_4)        broadcast carry reaches the bank
+   6.575 ^ cdc.weights[1550]$_DFF_PN0_/D
+                                    0.003   slack (MET)
+
+With the kept selects (``ww_final``, the files as they stand) the worst
+path starts at the bank's copy of ``mu``. The shift ends at 2.1 ns, the
+bottom ripple and its select at 3.6 ns, and the limit select, which drives
+all 18 bits, at 5.6 ns::
+
+   Startpoint: lane[10].weight_bank.mu_select[3]$_DFFE_PN0P_
+   3.575 v _097231_/Y (sg13g2_nand2_1)        carry out of the bottom half
+   5.634 ^ place28653/X (sg13g2_buf_2)        limit select
+   6.469 v cdc.weights[1564]$_DFF_PN0_/D
+                                    0.089   slack (MET)
+
+The other start points follow at +0.175 ns (``cdc.cfg_mu``, the broadcast
+carry), +0.259 ns (the frame start through the seed load) and +0.538 ns
+(the formed step). Forming the saturated result for either carry out of
+the bottom half as well (``ww_rtl3``) gained nothing and raised the
+scan-netlist utilization to 51.6 %, outside the 51 +- 0.5 % of the
+floorplan check. A repair margin of 0.5 ns at placement on ``ww_rtl2`` left
+the same worst path at +0.151 ns, because ``repair_timing`` stopped with
+431 endpoints short of the margin, although ``clk`` improved to -0.112 ns.
+Neither was kept.
+
+Weight-bank padding
+-------------------
+
+``set_placement_padding -instances`` is read by detailed placement only.
+``global_placement`` pads every cell by its own ``-pad_left`` and
+``-pad_right`` or none, and a global placement of one bank gave the same
+iterations with and without instance padding. Run ``ww_pad`` padded the
+33,507 weight-bank cells of the frozen netlist by one site on the left and
+two on the right. The region stayed at 0.569 against 0.452, and the
+weight write fell to -0.293 ns because the legalizer moved cells after
+repair. The padding was not kept. A second global placement with only the
+bank cells movable and padded was tried as well. Incremental mode skips
+placed cells (GPL-0156), and a full second pass with the other cells fixed
+diverged on a single bank. The density target is still open.
+
+``flow/weight_banks.tcl`` now reads each net once per lane. The bank list
+is the same 33,507 cells on run ``base``, found in 4 s instead of 223 s,
+which shortens the placement report by the same time.
+
+=============================== ======== ======== ======== ============ ======== ============ ===========
+run                             clk WNS  clk TNS  hclk WNS weight write cells    utilization  weight-bank
+                                (ns)     (ns)     (ns)     (ns)         placed   scan netlist density
+=============================== ======== ======== ======== ============ ======== ============ ===========
+``base``, frozen                -0.196   -8.276   -0.025   -0.147       80,730   51.0 %       0.570/0.452
+``ww_pad``, bank padding        -0.293   -29.148  -0.025   -0.293       80,730   51.0 %       0.569/0.452
+``ww_rtl1``, two sums           -0.269   -4.956   -0.356   +0.003       81,807   51.0 %       0.572/0.455
+``ww_rtl2``, first kept selects -0.163   -7.238   -0.007   +0.151       81,712   51.2 %       0.577/0.456
+``ww_rtl3``, saturation twice   -0.156   -2.488   -0.043   -0.006       83,657   51.6 %       0.573/0.461
+``ww_rtl2m``, repair margin     -0.112   -0.474   +0.012   +0.151       81,768   51.2 %       0.577/0.457
+``ww_final``, kept selects      -0.206   -6.365   -0.063   +0.089       81,709   51.2 %       0.574/0.455
+=============================== ======== ======== ======== ============ ======== ============ ===========
+
+Each run is ``make place``. ``ww_pad`` took the synthesized netlist of
+``base``, and ``ww_rtl2m`` that of ``ww_rtl2``. ``ww_final`` differs from
+``ww_rtl2`` only in names, comments and one redundant term of the limit
+flags, which a surviving mutant showed. Its weight write is 0.06 ns lower,
+about the spread between placements. The 0.5 ns margin stays open. Clock
+tree, routing and sign-off timing were not run on this netlist.
