@@ -233,3 +233,10 @@ Each run is ``make place``. ``ww_pad`` took the synthesized netlist of
 flags, which a surviving mutant showed. Its weight write is 0.06 ns lower,
 about the spread between placements. The 0.5 ns margin stays open. Clock
 tree, routing and sign-off timing were not run on this netlist.
+
+The restructured module is kept in commit 5cccbc0 and was taken out again in
+the commit after it, so the RTL stays frozen at 648af46. It reaches less
+than half of the margin, and the frozen netlist was being routed with the
+new tree and ECO stages at the time. The next step is synthesis itself:
+``map`` with the delay target and a model without wire loads, which changes
+every cone of the block and so every stage after it.
