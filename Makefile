@@ -30,7 +30,7 @@ CTS_SETTINGS := $(COMMON_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF
 GROUTE_SETTINGS := $(COMMON_SETTINGS) ANTENNA_CELL ANTENNA_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS FILL_CELLS \
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS := $(COMMON_SETTINGS) ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
-ECO_SETTINGS := $(COMMON_SETTINGS) ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ECO_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 FINISH_SETTINGS := $(COMMON_SETTINGS) IMAGE_WIDTH GDS_FILES GDS_ALLOW_EMPTY
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(LIB_SLOW)
@@ -39,12 +39,12 @@ FLOORPLAN_INPUTS := $(OUT)/synth.v flow/libs.tcl flow/floorplan.tcl flow/macros.
 PLACE_INPUTS := $(OUT)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/scan.tcl flow/weight_banks.tcl flow/checks.tcl flow/ties.tcl flow/report.tcl $(SDC_FUNC) \
 	$(PLATFORM_DIR)/setRC.tcl
 
-CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/gate_placement.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
 GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
 ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl flow/antenna_rounds.tcl
-ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 

@@ -404,8 +404,11 @@ there.
 Each clock gets one tree, with no buffer driving more than Liberty's fanout
 of 8. The registers and gates in each SRAM channel hang on a clock net of
 that channel, driven from a buffer at its east mouth, so that no clock net
-crosses an SRAM row. The tree builder allows for the delay of the gated
-branches, so a gate's clock pin leads its registers by its branch's delay.
+crosses an SRAM row. Each clock gate is moved onto the register nearest the centre of
+the registers that it clocks before the tree is built, so that the tree
+carries the clock to the gate and the gate drives only a local branch. The
+tree builder allows for the delay of the gated branches, so a gate's clock
+pin leads its registers by its branch's delay.
 The SRAM clock pins are taken from an earlier tap of the tree, chosen for a
 lead of 0.4 ns over the mean arrival at the lane's capture registers.
 

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+source flow/gate_placement.tcl
 source flow/channel_clocks.tcl
 
 # clock trees

@@ -11,10 +11,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
 # extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/5_2_route.spef
-read_spef $out/5_2_route.spef
+set spef_name 5_2_route
+source flow/extract.tcl
 set stage route
 source flow/timing_report.tcl
 
@@ -25,26 +23,42 @@ set setup_failing [expr {[failing slow max] + [failing fast max]}]
 set hold_failing [expr {[failing slow min] + [failing fast min]}]
 puts "routed database: setup failing [expr {$setup_failing > 0}], hold failing [expr {$hold_failing > 0}]"
 
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]
+        }]]
+    }
+    return $pins
+}
+
 if {$setup_failing || $hold_failing} {
+    set pins_before [net_pins $block]
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    # repair on extracted parasitics
-    # Incremental global routing on the routed database stopped the resizer
-    # twice (RSZ-0074, then GRT-0703), so new nets are estimated from
-    # placement, the extracted parasitics are read again over that for
-    # every other net, and the block is routed again afterwards.
+    # repair on the extracted figures
+    # Nets that repair changes or adds are estimated from placement, every
+    # other net keeps its extracted figures. Incremental global routing
+    # around the repair stopped the resizer on this database (GRT-0703) and
+    # left it timing on wire-load models.
     remove_fillers
     estimate_parasitics -placement
-    read_spef $out/5_2_route.spef
-    # The margins leave room for the second route, which on the routed trial
-    # lengthened SRAM bit-mask and enable nets past Liberty's 0.595 ns.
+    foreach {corner scale} $::env(EXTRACTION_SCALE) {
+        read_spef -corner $corner $out/5_2_route_$corner.spef
+    }
+    # The margins leave room for the new nets' detours, which placement
+    # estimates do not see.
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
     source flow/rebuffer_chains.tcl
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
 
     # Only new and resized cells may move. Every other cell is locked while
     # they are legalized.
@@ -61,39 +75,56 @@ if {$setup_failing || $hold_failing} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
 
-    # route again
-    # New guides for every net, and every signal wire drawn anew from them.
+    # new and changed nets routed again
+    # Only those nets lose their wires. The global route gives every net new
+    # guides, and the detailed router keeps the wires that are left.
+    set pins_after [net_pins $block]
     set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        set wire [$net getWire]
+    dict for {name pins} $pins_after {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        incr rerouted
+        set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
         }
     }
-    puts "wires removed for routing: $rerouted"
+
+    # The detailed router cannot read back the extended ends of its own
+    # wires at off-grid SRAM and port pins (DRT-1010, non-orthogonal wire),
+    # so those nets are routed again too.
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+                break
+            }
+        }
+    }
+    puts "nets to route again: $rerouted"
     foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_report_file $out/reports/eco_congestion.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt]
     detailed_route {*}$arguments
 
     # antennas after routing, as in the routing stage
-    # Routed again without repair, the block had 48 nets over the ratio.
     source flow/antenna_rounds.tcl
     check_antennas -report_file $out/reports/eco_antennas.rpt
 
     # The database is written before extraction, which drops the router's
     # patches (15,393 minimum-area markers on Metal2 when written after it).
     write_db $out/6_eco.odb
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/6_eco.spef
-    read_spef $out/6_eco.spef
+    set spef_name 6_eco
+    source flow/extract.tcl
 } else {
     # Nothing to repair. The extraction above has dropped the patches from
     # the database in memory, so the routed file is taken as it is.

@@ -95,6 +95,9 @@ HOLD_SLACK_MARGIN := 0.05
 # routing
 SIGNAL_LAYER_TOP := Metal5
 ROUTING_LAYERS := Metal2-Metal5
+# Sign-off scales the nominal extraction by corner, and the ECO stage
+# repairs on the same figures.
+EXTRACTION_SCALE := slow 1.12 fast 0.88
 # Capacity left to the global router on each layer. Metal2 carries the
 # cells' pin access, so it is kept light to spare the detailed router. With
 # 0.5 on Metal3 the frozen netlist kept 18 gcells over capacity at the east
