@@ -23,19 +23,7 @@ set setup_failing [expr {[failing slow max] + [failing fast max]}]
 set hold_failing [expr {[failing slow min] + [failing fast min]}]
 puts "routed database: setup failing [expr {$setup_failing > 0}], hold failing [expr {$hold_failing > 0}]"
 
-proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]
-        }]]
-    }
-    return $pins
-}
-
 if {$setup_failing || $hold_failing} {
-    set pins_before [net_pins $block]
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -44,8 +32,7 @@ if {$setup_failing || $hold_failing} {
     # repair on the extracted figures
     # Nets that repair changes or adds are estimated from placement, every
     # other net keeps its extracted figures. Incremental global routing
-    # around the repair stopped the resizer on this database (GRT-0703) and
-    # left it timing on wire-load models.
+    # around the repair stopped the resizer on this database (GRT-0703).
     remove_fillers
     estimate_parasitics -placement
     foreach {corner scale} $::env(EXTRACTION_SCALE) {
@@ -54,7 +41,7 @@ if {$setup_failing || $hold_failing} {
     # The margins leave room for the new nets' detours, which placement
     # estimates do not see.
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     source flow/rebuffer_chains.tcl
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     report_worst_slack -max -digits 3
@@ -76,37 +63,22 @@ if {$setup_failing || $hold_failing} {
         $inst setPlacementStatus PLACED
     }
 
-    # new and changed nets routed again
-    # Only those nets lose their wires. The global route gives every net new
-    # guides, and the detailed router keeps the wires that are left.
-    set pins_after [net_pins $block]
+    # route again
+    # New guides for every net, and every signal wire drawn anew from them.
+    # Routing only the new and changed nets, with the other wires read back
+    # from the database, left the detailed router with 325,000 violations
+    # at 60 % of its first iteration, against a few thousand for the whole
+    # block.
     set rerouted 0
-    dict for {name pins} $pins_after {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-        incr rerouted
-        set wire [[$block findNet $name] getWire]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr rerouted
         }
     }
-
-    # The detailed router cannot read back the extended ends of its own
-    # wires at off-grid SRAM and port pins (DRT-1010, non-orthogonal wire),
-    # so those nets are routed again too.
-    set decoder [odb::dbWireDecoder]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $decoder begin $wire
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-                odb::dbWire_destroy $wire
-                incr rerouted
-                break
-            }
-        }
-    }
-    puts "nets to route again: $rerouted"
+    puts "wires removed for routing: $rerouted"
     foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment
     }

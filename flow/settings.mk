@@ -98,6 +98,10 @@ ROUTING_LAYERS := Metal2-Metal5
 # Sign-off scales the nominal extraction by corner, and the ECO stage
 # repairs on the same figures.
 EXTRACTION_SCALE := slow 1.12 fast 0.88
+# The ECO stage routes the block again after its repair, and the new route
+# lengthens nets that the repair estimated from placement (run base-ch:
+# -0.460 ns at the repair, -1.401 ns after the second route).
+ECO_SETUP_MARGIN := 0.3
 # Capacity left to the global router on each layer. Metal2 carries the
 # cells' pin access, so it is kept light to spare the detailed router. With
 # 0.5 on Metal3 the frozen netlist kept 18 gcells over capacity at the east
