@@ -22,9 +22,76 @@ source flow/checks.tcl
 repair_tie_fanout -separation 5 [lindex [get_lib_pins sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins sg13g2_tiehi/L_HI] 0]
 
-# global placement
+# weight-bank density
+# Global placement fills every bin up to PLACE_DENSITY, and the weight banks
+# came out denser than the block's average. A first placement finds the bins
+# in which bank cells hold most of the area. Partial blockages over those
+# bins and their neighbours cap them at WEIGHT_BANK_DENSITY for a second
+# placement, which starts from the first so that the banks spread where they
+# are. The blockages are removed before repair.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source flow/weight_banks.tcl
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set bin [expr {round($::env(WEIGHT_BANK_BIN) * $dbu)}]
+set bank_cells [dict create]
+foreach inst $weight_bank_cells {
+    dict set bank_cells $inst 1
+}
+set bank_area [dict create]
+set other_area [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set key [list [expr {([$box xMin] - [$core xMin]) / $bin}] [expr {([$box yMin] - [$core yMin]) / $bin}]]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[dict exists $bank_cells $inst]} {
+        dict incr bank_area $key $area
+    } else {
+        dict incr other_area $key $area
+    }
+}
+set capped [dict create]
+dict for {key area} $bank_area {
+    if {[dict exists $other_area $key] && $area <= [dict get $other_area $key]} continue
+    lassign $key column row
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            dict set capped [list [expr {$column + $dx}] [expr {$row + $dy}]] 1
+        }
+    }
+}
+
+# one blockage per run of capped bins in a row
+set max_density [expr {100.0 * $::env(WEIGHT_BANK_DENSITY) / $::env(PLACE_DENSITY)}]
+set columns [expr {([$core dx] + $bin - 1) / $bin}]
+set rows [expr {([$core dy] + $bin - 1) / $bin}]
+set bank_blockages {}
+for {set row 0} {$row < $rows} {incr row} {
+    set start -1
+    for {set column 0} {$column <= $columns} {incr column} {
+        set inside [expr {$column < $columns && [dict exists $capped [list $column $row]]}]
+        if {$inside && $start < 0} {
+            set start $column
+        } elseif {!$inside && $start >= 0} {
+            set region [list [expr {[$core xMin] + $start * $bin}] [expr {[$core yMin] + $row * $bin}] \
+                [expr {min([$core xMax], [$core xMin] + $column * $bin)}] [expr {min([$core yMax], [$core yMin] + ($row + 1) * $bin)}]]
+            lappend bank_blockages [create_blockage -max_density $max_density \
+                -region [lmap value $region {expr {$value / double($dbu)}}]]
+            set start -1
+        }
+    }
+}
+puts [format "weight-bank blockages: %d bins of %g um in %d blockages, max density %.1f %%" \
+    [dict size $capped] $::env(WEIGHT_BANK_BIN) [llength $bank_blockages] $max_density]
+
+# global placement
+global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 write_db $out/3_gplace.odb
+foreach blockage $bank_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # scan chains by location
 source flow/scan.tcl

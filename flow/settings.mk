@@ -28,6 +28,9 @@ SYNTH_PERIOD_PS := 7142
 # are left out: they added 60,000 buffers, which the floorplan removes again,
 # and sign-off counts the synthesized netlist's cells.
 ABC_SCRIPT := +strash;dch;map -B 0.9;topo;stime -c
+# Registers whose input cones are mapped in their own ABC run, ahead of
+# the rest, so that the deeper LMS error logic does not set their depth.
+ABC_CONES := cdc.weights*
 ABC_DRIVER := sg13g2_buf_4
 ABC_LOAD_FF := 6.0
 TIE_HI := sg13g2_tiehi L_HI
@@ -71,6 +74,11 @@ MACRO_STRAP_OFFSET := 2.0
 # inputs bounded by set_max_delay alone
 ASYNC_INPUTS := rst_n
 PLACE_DENSITY := 0.62
+# Bins in which weight-bank cells hold most of the area after a first
+# global placement, and their neighbours, are capped at this density for
+# the second. The bin size is in um.
+WEIGHT_BANK_DENSITY := 0.40
+WEIGHT_BANK_BIN := 100
 TIE_FANOUT := 8
 TIE_STRIP := 20.0
 SRAM_CLOCK_ADVANCE_NS := 0.4

@@ -45,6 +45,17 @@ set script_args {}
 if {$::env(ABC_SCRIPT) ne ""} {
     set script_args [list -script $::env(ABC_SCRIPT)]
 }
+
+# ABC relaxes every cone to the depth of the deepest one in its run, which
+# is the LMS error logic. The input cones of the registers in ABC_CONES are
+# therefore mapped first, each set in a run of its own.
+foreach registers $::env(ABC_CONES) {
+    if {![llength [tee -q -s result.string select -list c:$registers]]} {
+        error "no registers match $registers of ABC_CONES"
+    }
+    abc {*}$script_args {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $::env(SYNTH_PERIOD_PS) \
+        c:$registers {%ci1:+[D]} %cie* {t:$_*} %i
+}
 abc {*}$script_args {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $::env(SYNTH_PERIOD_PS)
 
 setundef -zero

@@ -237,6 +237,119 @@ tree, routing and sign-off timing were not run on this netlist.
 The restructured module is kept in commit 5cccbc0 and was taken out again in
 the commit after it, so the RTL stays frozen at 648af46. It reaches less
 than half of the margin, and the frozen netlist was being routed with the
-new tree and ECO stages at the time. The next step is synthesis itself:
-``map`` with the delay target and a model without wire loads, which changes
-every cone of the block and so every stage after it.
+new tree and ECO stages at the time. Synthesis was looked at next (below).
+
+
+Synthesis delay target and weight-bank density
+----------------------------------------------
+
+A delay target does not reach ABC's ``map``. The command only raises its
+required time to a target above the depth of its own delay-optimal
+mapping, and the frozen netlist's logic is deeper than 7142 in the
+mapper's units, which ``-B 0.9`` scales by the fanin count. Run on the
+input that Yosys writes for ABC in run ``base``, ``map -B 0.9 -D 7142``
+gave the same area as ``map -B 0.9``::
+
+   Cannot meet the target required times (7142.00). Continue anyway.
+   Area     : Delay =  8768.81  Flow =         0.0  Area =    495190.7  44.3 %
+
+Wire loads play no part in the mapping either. ``map`` works on a
+load-independent gain model derived from the Liberty (slew 174 ps, gain
+250), and the ``100k`` wire-load model enters only the closing ``stime -c``
+report. Without ``-c`` that report still reads 46 ns, because ABC's netlist
+is unbuffered and one NAND2 drives 758 pins (19.5 ns of slew). The 2.87 us
+figure of the synthesis log says nothing about the mapping.
+
+What does set the depth of the update is the single required time of an
+ABC run, which is that of its deepest cone, the LMS error logic. Mapped on
+their own, the input cones of the weight accumulators need 7288 against
+the 8769 that the whole block gets, and the LMS error cones 8559. The cones
+of ``ABC_CONES`` (the accumulators ``cdc.weights``) are now mapped in a run
+of their own ahead of the rest, with the same script. That adds 5,800 um2
+of cells (``syn_a``). Synthesis stops when a pattern of ``ABC_CONES``
+matches no register, and did so for ``no_such_register*``. Separate runs
+for the combiner, the MAC array and the lanes as well would add 30,000
+to 54,000 um2 of cells (about 51.9 % to 52.6 %), and were not placed.
+
+ABC's ``&nf`` maps for the fewest levels (it reports ``Delay = 20.00`` for
+the whole block), and is smaller. In the accumulators' cones alone it
+gave 16 levels against 31, at 118,400 um2 against 129,500 um2. Used for
+the whole block (``syn_b``) it took 54,000 um2 of cells away, and
+utilization fell to 49.4 %, outside the 51 +- 0.5 % of the frozen outline.
+Used for the accumulators' cones only (``syn_c``) it stayed in the window
+at 50.8 %, but gave no better weight write and a worse ``hclk``.
+
+None of the netlists moves the weight write by more than the spread
+between placements. In ``syn_a`` the worst path still starts at a bank's
+copy of ``mu`` and passes 32 cells, 2.0 ns of it in six buffers that
+placement added for fanout and distance. With ``&nf`` (``syn_b``) it passes
+21 cells, among them slow four-input gates that repair left at the
+smallest size::
+
+   Startpoint: lane[5].weight_bank.way[0].formed_step[9]$_DFF_P_
+   5.087 ^ _40335_/Y (sg13g2_nor4_1)
+   5.477 v _40336_/Y (sg13g2_nand4_1)
+                                    -0.090   slack (VIOLATED)
+
+The density target is met with partial placement blockages, which
+global placement honours. Global placement fills the sites of such a
+blockage with fixed dummy cells up to 100 % less the blockage's maximum density (``Dummy
+instances`` in ``GPL-0009``). Instance padding is read by detailed
+placement only, as found before. A single column east of the SRAMs, as
+wide as the banks need at 0.40 (``syn_d1``, 853 to 1741 um), brought the
+region to 0.459, because the banks spread east out of it at 0.55 to 0.65
+while the logic south of them kept the column's lower part. A column of
+1110 um (``syn_d2``) reached 0.429 but took ``clk`` to -0.380 ns, past the
+-0.36 ns limit, on the frame start that reaches every bank.
+
+Two global placements work. The first finds the 100 um bins in which
+weight-bank cells hold most of the area. Those bins and their neighbours
+get a blockage of 64.5 % maximum density (0.40 over ``PLACE_DENSITY``),
+one for each run of such bins in a row, for the second placement, and the
+blockages are removed before repair. With an untimed first placement and a
+second one from scratch (``syn_d3``), 159 bins were capped, but the banks of
+the south lanes moved partly into the south strip in the second placement,
+outside the capped bins::
+
+   weight-bank region density   0.432 (530 bins of 50 um)
+   average density              0.454 (cells over core less macros)
+
+``flow/place.tcl`` now runs both placements timed, and the second starts
+from the first (``-skip_initial_place``), so that the banks spread where
+they are (``syn_d4``, 174 bins capped)::
+
+   weight-bank region density   0.410 (567 bins of 50 um)
+
+The second timed placement adds about 8 minutes to the stage at 3 threads.
+An untimed first placement with the same start (``syn_d5``) is not a way
+to save them. The timed placement then keeps the untimed arrangement, and
+``clk`` fell to -0.561 ns and ``hclk`` to -1.344 ns.
+
+========================= ======== ======== ======== ======== ============ ======== ======== ============ ===========
+run                       clk WNS  clk TNS  hclk WNS hclk TNS weight write cells    cells    utilization  weight-bank
+                          (ns)     (ns)     (ns)     (ns)     (ns)         synth.   placed   scan netlist density
+========================= ======== ======== ======== ======== ============ ======== ======== ============ ===========
+``base``, frozen          -0.196   -8.276   -0.025   -0.028   -0.147       65,255   80,730   51.0 %       0.570/0.452
+``syn_a``, own cone run   -0.132   -2.779   -0.108   -0.123   -0.088       64,112   79,718   51.2 %       0.580/0.455
+``syn_b``, ``&nf``        -0.090   -1.015   -0.060   -0.060   -0.090       49,571   61,062   49.4 %       0.560/0.419
+``syn_c``, ``&nf`` cone   -0.148   -2.718   -0.254   -0.292   -0.090       60,726   74,493   50.8 %       0.573/0.445
+``syn_d1``, column 888 um -0.224   -5.666   -0.019   -0.027   -0.067       64,112   79,142   51.2 %       0.459/0.456
+``syn_d2``, column 1110   -0.380   -36.399  -0.247   -0.601   -0.194       64,112   80,381   51.2 %       0.429/0.460
+``syn_d3``, bins, anew    -0.127   -2.930   -0.286   -0.504   -0.127       64,112   78,828   51.2 %       0.432/0.454
+``syn_d4``, bins, kept    -0.166   -2.437   -0.301   -0.301   -0.084       64,112   80,507   51.2 %       0.410/0.460
+``syn_d5``, untimed kept  -0.561   -69.514  -1.344   -2.680   -0.372       64,112   80,532   51.2 %       0.419/0.462
+``syn_final2``, the files -0.166   -2.437   -0.301   -0.301   -0.084       64,112   80,507   51.2 %       0.410/0.460
+========================= ======== ======== ======== ======== ============ ======== ======== ============ ===========
+
+Each run is ``make place`` or its placement stage on the netlist of
+``syn_a``. ``syn_d3`` was repeated through the flow files at 3 threads
+instead of 2 (``syn_final``) with the same figures, and ``syn_final2`` is
+the files as they stand. On ``syn_final2`` the floorplan check passed
+(utilization 51.18 %), and so did the early sign-off run. The weight write
+stays about 0.6 ns short of its 0.5 ns margin with every netlist, and so
+does not decide between them. The own run for the accumulators' cones is
+kept because it stays in the window, keeps both clocks inside their limits
+and takes the ``clk`` TNS from -8.3 to -2.8 ns. Each change reaches every
+stage after synthesis. Clock tree, routing and sign-off were not run on
+these netlists, and sign-off's equivalence check was not run, because it
+reads the routed database (``files.odb``, ``6_final.odb``).
