@@ -375,6 +375,10 @@ SRAM block                     843.36 um wide, two columns of six
 channels A, B and C            233.31 um high
 ============================== ==========================================
 
+Synthesis has since mapped the input cones of the weight accumulators in
+an ABC run of their own, which gives 64,112 cells and 51.2 % in the same
+outline (run ``syn_final2``).
+
 The SRAMs fill the west end as two columns of six, flush with the west,
 north and south core edges, with 10 um between the columns and between
 back-to-back macros. Lanes 2r and 2r + 1 share row r, counted from the north.
@@ -399,7 +403,11 @@ at their sides and 2 um above and below, so that the rails at the channel
 edges keep their via stacks. TopMetal2 is not used, and signals
 route on Metal1 to Metal5. The weight-bank region must stay below the
 block's average density, because the final drop adds most of its logic
-there.
+there. Placement therefore runs twice. The bins of 100 um in which
+weight-bank cells hold most of the area after the first placement, and
+their neighbours, are capped at a density of 0.40 by partial blockages for
+the second, which starts from the first. The blockages are removed before
+repair.
 
 Each clock gets one tree, with no buffer driving more than Liberty's fanout
 of 8. The registers and gates in each SRAM channel hang on a clock net of

@@ -33,3 +33,11 @@ base-ch,2026-12-21,15b2a2c,eco,-1.401,-76.800,-0.712,-0.219,0,0,88975,51.0,repai
 base-ch,2026-12-21,15b2a2c,signoff,-1.885,,,-0.366,,0,88975,51.0,whole sign-off after the ECO: FAIL; real misses slack and IR, clocks and electrical open; DRC LVS antenna routing equivalence RTL pass apart from stale pending rows; 147.0 mW; recorded in runs/signoff.csv
 base-grid,2026-12-21,0d7e37c,cts,-0.082,-0.500,-0.006,0.050,,,88020,51.0,make from an empty folder with the grid vias beside the keep-outs; tree figures equal to base-ch
 base-grid,2026-12-21,0d7e37c,groute,-1.171,-627.276,-1.009,-0.341,0,,88675,51.0,no overflow; not routed further
+eco2,2026-12-21,c87a2a1,eco,,,,,,,,51.0,trial on the routed database of base-ch: repair on corner-scaled extraction to -0.280 ns; incremental global routing stopped the resizer (GRT-0703); rerouting only 3992 new changed and unreadable nets stood at 325178 router violations at 60 % of the first iteration and was stopped
+base-gate,2026-12-21,c87a2a1,cts,-0.030,-0.113,0.000,0.050,,,86953,51.0,placement of base-grid; 36 clock gates moved onto the register nearest the centre of their registers; free spread 0.306 ns
+base-gate,2026-12-21,c87a2a1,groute,-1.357,-729.545,-0.458,0.035,0,,87210,51.0,gated spread 2.248 ns: lane 9's capture registers 1.6 ns late behind a gated tree that crosses an SRAM row
+base-gate,2026-12-21,c87a2a1,route,-3.407,-1645.398,-1.255,-0.574,0,0,87210,51.0,no router violation; 94 min on 8 threads with the antenna rounds, beside other runs; figures on corner-scaled extraction as sign-off reads them
+base-gate,2026-12-21,816d238,eco,-1.878,-195.830,-0.988,-0.033,0,0,87787,51.0,repair with 0.3 ns margin to -0.260 ns on its estimates then a second full route: -1.878 ns on corner-scaled extraction; antenna rounds 110 diodes then none
+ww_final,2026-12-21,5cccbc0,place,-0.206,-6.365,-0.063,,,,81709,51.2,trial after freeze: weight-bank apply stage with kept carry selects; weight write +0.089 ns; taken out again at 4a50d68
+syn_final2,2026-12-21,ff8a8d7,place,-0.166,-2.437,-0.301,,,,80507,51.2,weight accumulators' cones in their own ABC run and a second placement under partial blockages over the bank bins; density 0.410 against 0.460; weight write -0.084 ns; same figures in CI from a clean clone
+base-gate,2026-12-21,816d238,signoff,-1.878,,,-0.033,,0,90190,51.0,whole sign-off: FAIL only on the stale IR pending row; open slack clocks electrical; IR 0.28 %; DRC LVS antenna routing equivalence RTL pass; removal in shift -0.381 ns; 144.1 mW; recorded in runs/signoff.csv

@@ -63,3 +63,32 @@ Both worst paths start at the half-word select that synthesis shares among
 the twelve rings, and the hold misses end on lane 8's capture registers,
 whose gated clock crosses an SRAM row. The record of the routed run gives
 the causes.
+
+Worst paths by mode and corner (base-gate)
+==========================================
+
+The same table for run ``base-gate``, read from
+``build/so_gate/timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, with
+recovery and removal left out. The group ``path`` holds the 7.0 ns crossing
+bounds.
+
+===== ======= ===== ===== ======== ============================================ ===================================================
+mode  corner  check group slack    startpoint                                   endpoint
+===== ======= ===== ===== ======== ============================================ ===================================================
+func  slow    setup clk   -1.878   ``lane[0].tapline.shift``                    ``lms_error.queue_1[38]``
+func  slow    hold  clk   +0.084   ``ant_in.i_pin[36]``                         ``lane[4].ring.ram.macro``
+func  typ     setup hclk  +0.988   ``ahb_haddr[2]``                             ``ahb_hrdata[0]``
+func  typ     hold  clk   +0.020   ``lane[4].tapline.tap_sample[21]``           ``lane[8].tapline.flags[3]`` (SCD)
+func  fast    setup hclk  +2.163   ``ahb_haddr[2]``                             ``ahb_hrdata[0]``
+func  fast    hold  clk   -0.033   ``lane[4].tapline.tap_sample[21]``           ``lane[8].tapline.flags[3]`` (SCD)
+shift slow    setup path  +0.328   ``cdc.read_index[0]``                        ``cdc.read_hold[14]``
+shift slow    hold  clk   +0.111   ``lane[4].tapline.tap_sample[21]``           ``lane[8].tapline.flags[3]`` (SCD)
+shift typ     setup path  +2.967   ``cdc.read_index[0]``                        ``cdc.read_hold[14]``
+shift typ     hold  clk   +0.020   ``lane[4].tapline.tap_sample[21]``           ``lane[8].tapline.flags[3]`` (SCD)
+shift fast    setup path  +4.487   ``cdc.read_index[0]``                        ``cdc.read_hold[14]``
+shift fast    hold  clk   -0.033   ``lane[4].tapline.tap_sample[21]``           ``lane[8].tapline.flags[3]`` (SCD)
+===== ======= ===== ===== ======== ============================================ ===================================================
+
+``lane[0].tapline.shift`` is the sequencer's tap-line shift step, named after
+one of the nets that it drives. The run record of
+``base-gate`` gives the causes.
