@@ -54,7 +54,9 @@ planned), and the combiner about 4,100 (2,500 planned). The kit's fanout
 limit of 8 adds about 13,800 buffers at placement. Function is neither cut
 nor padded to reach a count. The weight-write path gained a prefix adder, a
 one-hot copy of mu in each bank, a weight operand registered one cycle
-ahead and prefix adders in the form stage for its timing margin.
+ahead, prefix adders in the form stage, an apply stage whose carries only
+select between sums formed in advance, and registered rounding carries for
+its timing margin.
 
 Frames and passes
 -----------------
@@ -83,7 +85,9 @@ Coarse delay
 ------------
 
 All rings share one 9-bit write pointer p, which is 0 after reset and
-advances by one after every frame. Frame m writes sample m at p(m). Pass m
+advances by one after every frame. Each channel of four rings has its own
+copy of p, of the read slot and of the tap-line shift, because one register
+each could not reach all twelve lanes in the cycle. Frame m writes sample m at p(m). Pass m
 reads, for lane a, the sample at p(m) - D_a (modulo 512), where D_a is the
 lane's integer delay in force. With D_a = 0 the pass reads the sample that
 its own frame has just written.
@@ -451,8 +455,8 @@ module                       function
 ============================ =============================================
 ``echinacea``                top level
 ``cmb_ant_in``               pin registers, frame start, overrun, lane miss
-``cmb_sched``                frame steps, pass start, idle detection
-``cmb_ring``                 write pointer, read offsets, lane counts
+``cmb_sched``                frame steps, write pointer, pass start, idle detection
+``cmb_ring``                 read offsets, lane counts, read capture
 ``cmb_ring_ram``             wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 ``cmb_tapline``              six taps with valid flags, one lane
 ``cmb_weight_bank``          four complex weights, update, seed load, one lane
@@ -466,6 +470,7 @@ module                       function
 ``cmb_sync``                 synchronizer
 ``cmb_reset_sync``           reset synchronizer with test bypass
 ``cmb_clock_gate``           wrapper of ``sg13g2_slgcp_1``
+``cmb_duplicate``            register copy that synthesis keeps apart
 ============================ =============================================
 
 RTL freeze

@@ -58,6 +58,14 @@ foreach registers $::env(ABC_CONES) {
 }
 abc {*}$script_args {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $::env(SYNTH_PERIOD_PS)
 
+# register copies
+# cmb_duplicate stays a module of its own through mapping, so that its
+# copies are not merged with each other or with the register they copy.
+# Nothing after this point merges cells.
+setattr -mod -unset keep_hierarchy
+flatten
+hierarchy -top $::env(DESIGN)
+
 setundef -zero
 splitnets
 opt_clean -purge

@@ -31,7 +31,7 @@ module cmb_cdc (
     output              status_clear,
     output reg  [11:0]  cfg_lane_en,
     output reg          cfg_adapt_en,
-    output reg  [3:0]   cfg_mu,
+    output      [3:0]   cfg_mu_next,
     output reg  [11:0]  cfg_gain,
     output reg  [3:0]   cfg_shift,
     output reg  [107:0] cfg_delay,
@@ -50,6 +50,7 @@ module cmb_cdc (
     reg [3:0] ignore_count;
     reg commit_taken;
     reg read_taken;
+    reg [3:0] cfg_mu;
     reg [1:0] commit_ack_delay;
     reg [1:0] read_ack_delay;
 
@@ -183,6 +184,8 @@ module cmb_cdc (
             cfg_delay <= bank_delay;
             cfg_frac <= bank_frac;
         end
+
+    assign cfg_mu_next = commit_copy ? bank_mu : cfg_mu;
 
     // read hold
     wire [17:0] weight_word = weights[read_index * 18 +: 18];

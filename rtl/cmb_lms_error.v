@@ -5,15 +5,15 @@ module cmb_lms_error #(
     input                                       rst_n,
     input   [18:1]                              frame_step,
     input   [11:0]                              gain,
-    input   [3:0]                               mu,
+    input   [3:0]                               mu_next,
     input   [((NUM_MACS == 8) ? 40 : 60)-1:0]   lane_sum_i,
     input   [((NUM_MACS == 8) ? 40 : 60)-1:0]   lane_sum_q,
     input   [23:0]                              array_i,
     input   [23:0]                              array_q,
     output  [47:0]                              error_sign,
     output  [8:0]                               dither,
-    output                                      carry_set,
-    output                                      carry_keep
+    output reg                                  carry_set,
+    output reg                                  carry_keep
 );
 
     // E_a = G y - (1024 + G) y_a. The products P_a = (1024 + G) y_a are
@@ -268,9 +268,19 @@ module cmb_lms_error #(
     // sign queue, three entries of zero signs after reset
     // Each pass start takes the head for its update and each pass pushes
     // its own signs, so the head at pass m holds the signs of pass m - 3.
-    wire        pop = step[4];
+    // The pass start reaches the queue from a copy of its own, because the
+    // sequencer's step register is placed among the tap lines it shifts.
+    wire        pop;
     wire        push = step[PUSH];
     reg  [47:0] next_0;
+
+    cmb_duplicate pop_copy (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (frame_step[3]),
+        .q     (pop)
+    );
+
     reg  [47:0] next_1;
     reg  [47:0] next_2;
     reg  [1:0]  next_count;
@@ -345,15 +355,25 @@ module cmb_lms_error #(
 
     // For mu above 9 the carry into bit mu passes bits 9 to mu - 1 of the
     // dither, which every unit sees as the same sign bits of its step.
+    // Both carries are registered from the values that lfsr_out and mu take
+    // at the same edge, so they match them in every cycle.
     genvar m;
     generate
         for (m = 0; m < 6; m = m + 1) begin : wide
-            assign wide_mask[m] = mu > 4'd9 + m;
+            assign wide_mask[m] = mu_next > 4'd9 + m;
         end
     endgenerate
 
     assign dither = lfsr_out[8:0];
-    assign carry_set = |(lfsr_out[14:9] & wide_mask);
-    assign carry_keep = &(lfsr_out[14:9] | ~wide_mask);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carry_set <= 1'b0;
+            carry_keep <= 1'b1;
+        end else begin
+            carry_set <= |(lfsr[14:9] & wide_mask);
+            carry_keep <= &(lfsr[14:9] | ~wide_mask);
+        end
+    end
 
 endmodule

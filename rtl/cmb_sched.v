@@ -7,7 +7,7 @@ module cmb_sched #(
     input          commit_pending,
     input          read_pending,
     output [18:1]  frame_step,
-    output [8:0]   write_pointer,
+    output [8:0]   write_pointer_next,
     output         idle,
     output         commit_ready_next,
     output         commit_now,
@@ -35,15 +35,15 @@ module cmb_sched #(
             step <= frame_step[17:1];
     end
 
-    // shared write pointer
+    // write pointer, copied for each channel
+    assign write_pointer_next = frame_start ? pointer + 9'd1 : pointer;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             pointer <= 9'd0;
-        else if (frame_start)
-            pointer <= pointer + 9'd1;
+        else
+            pointer <= write_pointer_next;
     end
-
-    assign write_pointer = pointer;
 
     // idle after 4N cycles without a frame
     assign idle_next = ~frame_start & (quiet >= QUIET - 6'd1);

@@ -100,18 +100,33 @@ module cmb_weight_bank #(
             wire [9:0]  step;
             wire [9:0]  dithered;
             wire [9:0]  carry;
-            wire        wide_carry;
-            wire [9:0]  rounding;
             reg  [9:0]  step_shifted;
             reg  [9:0]  shifted;
-            reg         round;
-            wire [10:0] low_plain;
-            wire [10:0] low_rounded;
+            (* keep *) wire        round_early;
+            (* keep *) wire        round_set;
+            (* keep *) wire        round_keep;
+            (* keep *) wire        round;
+            (* keep *) wire [5:0]  bottom_plain;
+            (* keep *) wire [5:0]  bottom_rounded;
+            (* keep *) wire [5:0]  top_plain;
+            (* keep *) wire [5:0]  top_carried;
+            wire [6:0]  bottom_wide;
+            wire [6:0]  top_wide;
+            wire [5:0]  bottom;
             wire [10:0] low;
             wire [8:0]  high;
-            wire        up;
-            wire        down;
-            wire [18:0] total;
+            wire [8:0]  high_up;
+            wire [8:0]  high_down;
+            (* keep *) wire [8:0]  upper_carry;
+            (* keep *) wire [8:0]  upper_plain;
+            (* keep *) wire        big_carry;
+            (* keep *) wire        big_plain;
+            (* keep *) wire        near_carry;
+            (* keep *) wire        near_plain;
+            (* keep *) wire        under_carry;
+            (* keep *) wire        under_plain;
+            wire        ones;
+            wire [8:0]  upper;
             wire        over;
             wire        under;
 
@@ -172,35 +187,59 @@ module cmb_weight_bank #(
                 w <= operand;
 
             // w + ((u + d) >>> mu), the carry into bit mu taking the place of d
-            assign wide_carry = formed_step[9] ? (formed_carry[9] | carry_set) : (formed_carry[9] & carry_keep);
-            assign rounding = {wide_carry, formed_carry[8:0]};
-
             // The shift is assigned alone, because an unsigned operand in
             // the same expression would make it a logical shift.
             always @* begin
                 shifted = 10'd0;
-                round = 1'b0;
                 for (i = 0; i < 10; i = i + 1) begin
                     step_shifted = $signed(formed_step) >>> i;
                     shifted = shifted | ({10{mu_select[i]}} & step_shifted);
-                    round = round | (mu_select[i] & rounding[i]);
                 end
             end
 
-            // The rounding carry comes from the LMS error unit across the
-            // block, so both sums are formed and the carry selects one.
-            assign low_plain = {1'b0, w[9:0]} + {1'b0, shifted};
-            assign low_rounded = {1'b0, w[9:0]} + {1'b0, shifted} + 11'd1;
-            assign low = round ? low_rounded : low_plain;
+            // rounding carry
+            assign round_early = (|(mu_select[8:0] & formed_carry[8:0])) | (mu_select[9] & formed_step[9] & formed_carry[9]);
+            assign round_set = mu_select[9] & formed_step[9];
+            assign round_keep = mu_select[9] & ~formed_step[9] & formed_carry[9];
+            assign round = round_early | (round_set & carry_set) | (round_keep & carry_keep);
+
+            // low ten bits
+            // Synthesis maps this logic for area and turns a select behind an
+            // add back into a carry that ripples through it. Each half of the
+            // add is therefore formed for both carries in, and the sums are
+            // kept, so that the rounding carry and the carry out of the bottom
+            // half only select. A carry in enters through an extra low bit,
+            // so that no sum is built as an increment of another.
+            assign bottom_plain = {1'b0, w[4:0]} + {1'b0, shifted[4:0]};
+            assign bottom_wide = {1'b0, w[4:0], 1'b1} + {1'b0, shifted[4:0], 1'b1};
+            assign bottom_rounded = bottom_wide[6:1];
+            assign top_plain = {1'b0, w[9:5]} + {1'b0, shifted[9:5]};
+            assign top_wide = {1'b0, w[9:5], 1'b1} + {1'b0, shifted[9:5], 1'b1};
+            assign top_carried = top_wide[6:1];
+
+            assign bottom = round ? bottom_rounded : bottom_plain;
+            assign low = bottom[5] ? {top_carried, bottom[4:0]} : {top_plain, bottom[4:0]};
+
+            // upper bits and limit flags for either carry out of bit 9
             assign high = {w[17], w[17:10]};
-            assign up = low[10] & ~shifted[9];
-            assign down = ~low[10] & shifted[9];
-            assign total = {up ? high + 9'd1 : down ? high - 9'd1 : high, low[9:0]};
+            assign high_up = high + 9'd1;
+            assign high_down = high - 9'd1;
+            assign upper_carry = shifted[9] ? high : high_up;
+            assign upper_plain = shifted[9] ? high_down : high;
 
             // limits -131072 and +130943
-            assign over = ~total[18] & (total[17] | (&total[16:7]));
-            assign under = total[18] & ~total[17];
-            assign next[k*18 +: 18] = over ? 18'h1ff7f : under ? 18'h20000 : total[17:0];
+            assign big_carry = ~upper_carry[8] & upper_carry[7];
+            assign big_plain = ~upper_plain[8] & upper_plain[7];
+            assign near_carry = ~upper_carry[8] & (&upper_carry[6:0]);
+            assign near_plain = ~upper_plain[8] & (&upper_plain[6:0]);
+            assign under_carry = upper_carry[8] & ~upper_carry[7];
+            assign under_plain = upper_plain[8] & ~upper_plain[7];
+            assign ones = &low[9:7];
+
+            assign upper = low[10] ? upper_carry : upper_plain;
+            assign over = low[10] ? (big_carry | (near_carry & ones)) : (big_plain | (near_plain & ones));
+            assign under = low[10] ? under_carry : under_plain;
+            assign next[k*18 +: 18] = over ? 18'h1ff7f : under ? 18'h20000 : {upper[7:0], low[9:0]};
         end
     endgenerate
 

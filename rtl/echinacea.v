@@ -58,7 +58,7 @@ module echinacea #(
     wire           status_clear;
     wire [11:0]    cfg_lane_en;
     wire           cfg_adapt_en;
-    wire [3:0]     cfg_mu;
+    wire [3:0]     cfg_mu_next;
     wire [11:0]    cfg_gain;
     wire [3:0]     cfg_shift;
     wire [107:0]   cfg_delay;
@@ -69,7 +69,10 @@ module echinacea #(
     wire [11:0]    lane_miss;
     wire [15:0]    overrun;
     wire [18:1]    frame_step;
-    wire [8:0]     write_pointer;
+    wire [8:0]     write_pointer_next;
+    wire [26:0]    channel_write_pointer;
+    wire [2:0]     channel_read_slot;
+    wire [2:0]     channel_shift;
     wire           idle;
     wire           commit_ready_next;
     wire           commit_now;
@@ -161,7 +164,7 @@ module echinacea #(
         .status_clear      (status_clear),
         .cfg_lane_en       (cfg_lane_en),
         .cfg_adapt_en      (cfg_adapt_en),
-        .cfg_mu            (cfg_mu),
+        .cfg_mu_next       (cfg_mu_next),
         .cfg_gain          (cfg_gain),
         .cfg_shift         (cfg_shift),
         .cfg_delay         (cfg_delay),
@@ -194,12 +197,30 @@ module echinacea #(
         .commit_pending (commit_pending),
         .read_pending   (read_pending),
         .frame_step     (frame_step),
-        .write_pointer  (write_pointer),
+        .write_pointer_next (write_pointer_next),
         .idle           (idle),
         .commit_ready_next (commit_ready_next),
         .commit_now     (commit_now),
         .read_now       (read_now)
     );
+
+    // channel copies
+    // Each SRAM channel and its four lanes get their own write pointer,
+    // read slot and tap-line shift, because one register each could not
+    // reach all twelve rings and tap lines in the cycle.
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : channel
+            cmb_duplicate #(
+                .WIDTH (11)
+            ) copy (
+                .clk   (clk),
+                .rst_n (rst_sync_n),
+                .d     ({write_pointer_next, frame_step[1], frame_step[3]}),
+                .q     ({channel_write_pointer[9*c +: 9], channel_read_slot[c], channel_shift[c]})
+            );
+        end
+    endgenerate
 
     // lanes
     genvar a;
@@ -244,8 +265,8 @@ module echinacea #(
                 .lane_en       (cfg_lane_en[a]),
                 .lane_stop     (lane_stop),
                 .frame_start   (frame_start),
-                .read_slot     (frame_step[2]),
-                .write_pointer (write_pointer),
+                .read_slot     (channel_read_slot[a/4]),
+                .write_pointer (channel_write_pointer[9*(a/4) +: 9]),
                 .write_sample  (write_sample[16*a +: 16]),
                 .delay         (cfg_delay[9*a +: 9]),
                 .read_sample   (read_sample),
@@ -256,7 +277,7 @@ module echinacea #(
                 .tap_clk     (tap_clk),
                 .ring_clk    (ring_clk),
                 .rst_n       (rst_sync_n),
-                .shift       (frame_step[4]),
+                .shift       (channel_shift[a/4]),
                 .lane_stop   (lane_stop),
                 .read_sample (read_sample),
                 .read_valid  (read_valid),
@@ -327,7 +348,7 @@ module echinacea #(
         .rst_n      (rst_sync_n),
         .frame_step (frame_step),
         .gain       (cfg_gain),
-        .mu         (cfg_mu),
+        .mu_next    (cfg_mu_next),
         .lane_sum_i (lane_sum_i),
         .lane_sum_q (lane_sum_q),
         .array_i    (array_i),
