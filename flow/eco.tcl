@@ -43,7 +43,7 @@ if {$setup_failing || $hold_failing} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     source flow/rebuffer_chains.tcl
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 

@@ -22,6 +22,44 @@ source flow/checks.tcl
 repair_tie_fanout -separation 5 [lindex [get_lib_pins sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins sg13g2_tiehi/L_HI] 0]
 
+# channel copies
+# Each channel's copies of the write pointer, read slot and tap-line shift
+# start between its four SRAMs and are held there through global placement.
+# Left free, channel C's copy sat beside the sequencer in channel B and drew
+# a third of lanes 8 to 11's ring registers after it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set held_copies {}
+for {set channel 0} {$channel < 3} {incr channel} {
+    set sum_x 0
+    set sum_y 0
+    for {set lane [expr {4 * $channel}]} {$lane < 4 * $channel + 4} {incr lane} {
+        set box [[$block findInst "lane\\\[$lane\\\].ring.ram.macro"] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set copies [lsort -dictionary [lmap inst [$block getInsts] {
+        if {![regexp "^channel\\\\\\\[$channel\\\\\\\]\\.copy\\." [$inst getName]]} continue
+        set inst
+    }]]
+    if {[llength $copies] == 0} {
+        error "no register copies found for channel $channel"
+    }
+    set row [lindex [lsort -real -index 0 [lmap row [$block getRows] {
+        list [expr {abs([lindex [$row getOrigin] 1] - $sum_y / 4)}] $row
+    }]] 0 1]
+    set site [[$row getSite] getWidth]
+    set x [expr {$sum_x / 4 - 40 * $dbu}]
+    foreach inst $copies {
+        set x [expr {[lindex [$row getOrigin] 0] + (($x - [lindex [$row getOrigin] 0]) / $site) * $site}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [lindex [$row getOrigin] 1]
+        $inst setPlacementStatus FIRM
+        lappend held_copies $inst
+        set x [expr {$x + [[$inst getMaster] getWidth] + $site}]
+    }
+}
+
 # weight-bank density
 # Global placement fills every bin up to PLACE_DENSITY, and the weight banks
 # came out denser than the block's average. A first placement finds the bins
@@ -92,15 +130,36 @@ write_db $out/3_gplace.odb
 foreach blockage $bank_blockages {
     odb::dbBlockage_destroy $blockage
 }
+foreach inst $held_copies {
+    $inst setPlacementStatus PLACED
+}
 
 # scan chains by location
 source flow/scan.tcl
 source flow/ties.tcl
 
 # repair
+# The scan enable is a constant in func mode, and repair_design leaves it
+# unbuffered. Its slew on 9,465 pins is then about 127 ns, which the timer
+# passes through every gate that it shares with a functional input (one SRAM
+# enable read -18.6 ns, and timing repair stalled on it). It is buffered
+# here with the constant lifted, as in the tree stage.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# The weight-write paths are repaired toward the margin that the
+# specification keeps on them for the final drop, through a flow-only
+# uncertainty at the accumulators, which is lifted before the reports.
+set sdc_text [read [set sdc_file [open $::env(SDC_FUNC)]]]
+close $sdc_file
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk\]} $sdc_text -> clk_uncertainty]} {
+    error "no setup uncertainty for clk in $::env(SDC_FUNC)"
+}
+set accumulator_clocks [get_pins -of_objects [get_cells cdc.weights*] -filter "name == CLK"]
+set_clock_uncertainty -setup [expr {$clk_uncertainty + $::env(WEIGHT_WRITE_MARGIN)}] $accumulator_clocks
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 # Repair strings rebuffer cells in series on side paths, 34 of them on one
@@ -121,6 +180,8 @@ puts "rebuffer cells removed from chains: [llength $chained]"
 if {[llength $chained]} {
     remove_buffers {*}$chained
 }
+
+unset_clock_uncertainty -setup $accumulator_clocks
 
 # legalize
 detailed_placement

@@ -30,7 +30,14 @@ SYNTH_PERIOD_PS := 7142
 ABC_SCRIPT := +strash;dch;map -B 0.9;topo;stime -c
 # Registers whose input cones are mapped in their own ABC run, ahead of
 # the rest, so that the deeper LMS error logic does not set their depth.
-ABC_CONES := cdc.weights*
+# Mapped with the rest, the weight banks' form stage rippled through both
+# of its adds after the frame start (run dup2: -0.552 ns at placement).
+ABC_CONES := cdc.weights* *.formed_*
+# Those runs map for the fewest levels. With ABC_SCRIPT the form stage's own
+# run added 13,400 um2 of cells (51.8 % against 51.4 %, run dup3); this
+# mapping gave the accumulators' cones 118,400 um2 against 129,500 um2 and
+# 16 levels against 31.
+ABC_CONES_SCRIPT := +&get -n;&st;&dch;&nf;&put;topo
 ABC_DRIVER := sg13g2_buf_4
 ABC_LOAD_FF := 6.0
 TIE_HI := sg13g2_tiehi L_HI
@@ -78,6 +85,8 @@ PLACE_DENSITY := 0.62
 # global placement, and their neighbours, are capped at this density for
 # the second. The bin size is in um.
 WEIGHT_BANK_DENSITY := 0.40
+# setup margin kept on the weight-write paths for the final drop
+WEIGHT_WRITE_MARGIN := 0.5
 WEIGHT_BANK_BIN := 100
 TIE_FANOUT := 8
 TIE_STRIP := 20.0
@@ -110,6 +119,9 @@ EXTRACTION_SCALE := slow 1.12 fast 0.88
 # lengthens nets that the repair estimated from placement (run base-ch:
 # -0.460 ns at the repair, -1.401 ns after the second route).
 ECO_SETUP_MARGIN := 0.3
+# The second route took 0.083 ns of hold from three scan paths at the fast
+# corner in run base-gate (-0.033 ns at sign-off after a 0.05 ns repair).
+ECO_HOLD_MARGIN := 0.12
 # Capacity left to the global router on each layer. Metal2 carries the
 # cells' pin access, so it is kept light to spare the detailed router. With
 # 0.5 on Metal3 the frozen netlist kept 18 gcells over capacity at the east

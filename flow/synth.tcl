@@ -53,7 +53,7 @@ foreach registers $::env(ABC_CONES) {
     if {![llength [tee -q -s result.string select -list c:$registers]]} {
         error "no registers match $registers of ABC_CONES"
     }
-    abc {*}$script_args {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $::env(SYNTH_PERIOD_PS) \
+    abc -script $::env(ABC_CONES_SCRIPT) {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $::env(SYNTH_PERIOD_PS) \
         c:$registers {%ci1:+[D]} %cie* {t:$_*} %i
 }
 abc {*}$script_args {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr -D $::env(SYNTH_PERIOD_PS)
