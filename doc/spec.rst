@@ -379,9 +379,10 @@ SRAM block                     843.36 um wide, two columns of six
 channels A, B and C            233.31 um high
 ============================== ==========================================
 
-Synthesis has since mapped the input cones of the weight accumulators in
-an ABC run of their own, which gives 64,112 cells and 51.2 % in the same
-outline (run ``syn_final2``).
+Synthesis has since mapped the input cones of the weight accumulators and
+of the weight banks' form stage in ABC runs of their own, for the fewest
+levels, and the RTL has gained the register copies of each SRAM channel.
+That gives 61,262 cells and 51.1 % in the same outline (run ``dup4``).
 
 The SRAMs fill the west end as two columns of six, flush with the west,
 north and south core edges, with 10 um between the columns and between
@@ -390,7 +391,10 @@ The macro above a channel is placed R0 and the one below it MX, so every pin
 edge faces its channel. The channel height follows from the core height less
 six macro heights and two 10 um gaps, shared by three channels. Each channel
 holds the input stage, ring logic and read capture registers of its four
-lanes, and their antenna pins sit at its west mouth, 17 pins a lane.
+lanes, and their antenna pins sit at its west mouth, 17 pins a lane. Each
+channel's copies of the write pointer, read slot and tap-line shift are
+placed between its four SRAMs before global placement and held there, so
+that the ring registers of its lanes stay in that channel.
 
 East of the SRAMs the placer is left to pull the tap lines, weight banks, MAC
 groups, combiner and LMS error towards their pins and each other. The
@@ -476,9 +480,14 @@ module                       function
 RTL freeze
 ----------
 
-The base RTL is frozen at commit ``648af46``, with the outline of the
+The base RTL is frozen at commit ``57918c9``, with the outline of the
 floorplan table above. From there on, a change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and the coverage check runs in
 CI. The freeze was first declared at ``b9bf1c4``. The routed timing of that
 netlist then called for registered clock-gate enables (see the run record
-of the clock-gate enables), which ``648af46`` adds in the same outline.
+of the clock-gate enables), which ``648af46`` adds in the same outline. The
+sign-off of ``648af46`` then failed setup on sequencer registers that each
+drove all twelve lanes, and ``57918c9`` adds a copy of each for every SRAM
+channel and for the sign queue, registered rounding carries and the weight
+bank's kept carry selects, again in the same outline (see the run record of
+the register copies).

@@ -181,9 +181,13 @@ if {[llength $chained]} {
     remove_buffers {*}$chained
 }
 
+# legalize, then size again
+# Legalization moves the cells that repair has sized. A second pass of
+# sizes and pin orders only, so that no new chain forms, took clk from
+# -0.255 to -0.168 ns (runs dup4 and dup5).
+detailed_placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
 unset_clock_uncertainty -setup $accumulator_clocks
-
-# legalize
 detailed_placement
 optimize_mirroring
 check_placement

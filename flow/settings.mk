@@ -85,8 +85,10 @@ PLACE_DENSITY := 0.62
 # global placement, and their neighbours, are capped at this density for
 # the second. The bin size is in um.
 WEIGHT_BANK_DENSITY := 0.40
-# setup margin kept on the weight-write paths for the final drop
-WEIGHT_WRITE_MARGIN := 0.5
+# Setup margin on the weight-write paths for repair at placement: the
+# specification's 0.5 ns for the final drop, and 0.05 ns more because repair
+# stops within a picosecond of its target (run dup5: +0.499 ns).
+WEIGHT_WRITE_MARGIN := 0.55
 WEIGHT_BANK_BIN := 100
 TIE_FANOUT := 8
 TIE_STRIP := 20.0

@@ -116,8 +116,11 @@ module cmb_ahb_regs #(
 
     // local read data, taken from the next state so that a read directly
     // after a write returns the new value
-    wire [8:0] delay_read = delay_next[9*word[3:0] +: 9];
-    wire [3:0] frac_read = frac_next[4*word[3:0] +: 4];
+    // The delay registers are placed beside their copies in the channels,
+    // so the write data joins the delay read after the register select.
+    wire delay_written = write_now[4 + word[3:0]];
+    wire [8:0] delay_read = bank_clear ? 9'd0 : delay_written ? ahb_hwdata[8:0] : bank_delay[9*word[3:0] +: 9];
+    wire [3:0] frac_read = bank_clear ? 4'd0 : delay_written ? ahb_hwdata[19:16] : bank_frac[4*word[3:0] +: 4];
 
     wire [31:0] local_word =
           ({32{hit_control}} & {19'd0, adapt_en_next, lane_en_next})

@@ -353,3 +353,35 @@ and takes the ``clk`` TNS from -8.3 to -2.8 ns. Each change reaches every
 stage after synthesis. Clock tree, routing and sign-off were not run on
 these netlists, and sign-off's equivalence check was not run, because it
 reads the routed database (``files.odb``, ``6_final.odb``).
+
+
+Register copies and a margin for repair
+---------------------------------------
+
+The RTL of commit 57918c9 brings back the kept carry selects of 5cccbc0
+and registers the rounding carries for mu above 9 in the LMS error unit,
+from the values that the LFSR output and mu take at the same edge, so that
+``cdc.cfg_mu`` no longer starts a path into the banks. Synthesis maps the
+accumulators' cones and those of the form stage with ``&nf`` in runs of
+their own (``runs/register_copies.rst``).
+
+The placement stage repairs with a flow-only setup uncertainty on the
+accumulators' clock pins of 0.21 ns plus ``WEIGHT_WRITE_MARGIN``, and lifts
+it before the reports, so that repair works towards the specification's
+margin on those paths and the reports read the sign-off SDC. With a margin
+of 0.5 ns repair stopped a picosecond short of it, on the bank's copy of
+mu through the shift::
+
+   weight write WNS   0.499 ns  worst lane[7].weight_bank.mu_select[2]$_DFFE_PN0P_/Q -> cdc.weights[1138]$_DFF_PN0_/D
+
+and the margin in the flow is now 0.55 ns.
+
+========================= ======== ======== ======== ============ ======== ============ ===========
+run                       clk WNS  clk TNS  hclk WNS weight write cells    utilization  weight-bank
+                          (ns)     (ns)     (ns)     (ns)         placed   scan netlist density
+========================= ======== ======== ======== ============ ======== ============ ===========
+``syn_final2``            -0.166   -2.437   -0.301   -0.084       80,507   51.2 %       0.410/0.460
+``dup2``, margin 0.5      -0.552   -23.866  -0.250   +0.197       81,219   51.4 %       0.414/0.463
+``dup4``, form cones      -0.255   -4.204   -0.725   +0.499       77,422   51.1 %       0.399/0.457
+``dup5``, sizing pass     -0.168   -3.112   -0.725   +0.499       77,422   51.1 %       0.399/0.458
+========================= ======== ======== ======== ============ ======== ============ ===========
