@@ -3,6 +3,7 @@
   "files": [
     "rtl/cmb_sync.v",
     "rtl/cmb_duplicate.v",
+    "rtl/cmb_frame_detect.v",
     "rtl/cmb_reset_sync.v",
     "rtl/cmb_clock_gate.v",
     "rtl/cmb_ring_ram.v",

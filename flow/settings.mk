@@ -86,9 +86,10 @@ PLACE_DENSITY := 0.62
 # the second. The bin size is in um.
 WEIGHT_BANK_DENSITY := 0.40
 # Setup margin on the weight-write paths for repair at placement: the
-# specification's 0.5 ns for the final drop, and 0.05 ns more because repair
-# stops within a picosecond of its target (run dup5: +0.499 ns).
-WEIGHT_WRITE_MARGIN := 0.55
+# specification's 0.5 ns for the final drop, and 0.1 ns more for the last
+# legalization, which took 0.054 ns from them after repair had reached its
+# target (run dup7: +0.496 ns placed with 0.55 ns here).
+WEIGHT_WRITE_MARGIN := 0.6
 WEIGHT_BANK_BIN := 100
 TIE_FANOUT := 8
 TIE_STRIP := 20.0

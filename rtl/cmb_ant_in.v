@@ -9,6 +9,8 @@ module cmb_ant_in #(
     input  [11:0]  lane_en,
     input          status_clear,
     output         frame_start,
+    output [11:0]  valid_enabled,
+    output         spaced,
     output [191:0] write_sample,
     output [11:0]  lane_miss,
     output [15:0]  overrun
@@ -41,9 +43,11 @@ module cmb_ant_in #(
     end
 
     // frame start and spacing
-    assign any_valid = |(valid_pin & lane_en);
-    assign frame_start = any_valid & (gap == 3'd0);
-    assign overrun_now = any_valid & (gap != 3'd0);
+    assign valid_enabled = valid_pin & lane_en;
+    assign spaced = gap == 3'd0;
+    assign any_valid = |valid_enabled;
+    assign frame_start = any_valid & spaced;
+    assign overrun_now = any_valid & ~spaced;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

@@ -65,6 +65,8 @@ module echinacea #(
     wire [47:0]    cfg_frac;
 
     wire           frame_start;
+    wire [11:0]    valid_enabled;
+    wire           spaced;
     wire [191:0]   write_sample;
     wire [11:0]    lane_miss;
     wire [15:0]    overrun;
@@ -183,6 +185,8 @@ module echinacea #(
         .lane_en      (cfg_lane_en),
         .status_clear (status_clear),
         .frame_start  (frame_start),
+        .valid_enabled (valid_enabled),
+        .spaced       (spaced),
         .write_sample (write_sample),
         .lane_miss    (lane_miss),
         .overrun      (overrun)
@@ -232,6 +236,7 @@ module echinacea #(
             wire        lane_stop;
             wire [15:0] read_sample;
             wire        read_valid;
+            wire        bank_frame_start;
 
             // a lane that the copy disables clears its history at that edge
             assign lane_stop = commit_now & ~bank_lane_en[a];
@@ -285,13 +290,19 @@ module echinacea #(
                 .tap_valid   (tap_valid[6*a +: 6])
             );
 
+            cmb_frame_detect frame_detect (
+                .valid_enabled (valid_enabled),
+                .spaced        (spaced),
+                .frame_start   (bank_frame_start)
+            );
+
             cmb_weight_bank #(
                 .NUM_MACS (NUM_MACS)
             ) weight_bank (
                 .clk          (clk),
                 .rst_n        (rst_sync_n),
                 .scan_en      (scan_en),
-                .frame_step   (frame_step[4:1]),
+                .frame_step   ({frame_step[4:2], bank_frame_start}),
                 .commit_now   (commit_now),
                 .commit_ready_next (commit_ready_next),
                 .lane_en      (cfg_lane_en[a]),
