@@ -381,8 +381,9 @@ channels A, B and C            233.31 um high
 
 Synthesis has since mapped the input cones of the weight accumulators and
 of the weight banks' form stage in ABC runs of their own, for the fewest
-levels, and the RTL has gained the register copies of each SRAM channel.
-That gives 61,262 cells and 51.1 % in the same outline (run ``dup4``).
+levels, and the RTL has gained the register copies of each SRAM channel and
+a frame-start decode in each weight bank. That gives 51.2 % in the same
+outline (runs ``dup7`` and ``dup8``).
 
 The SRAMs fill the west end as two columns of six, flush with the west,
 north and south core edges, with 10 um between the columns and between
@@ -475,12 +476,13 @@ module                       function
 ``cmb_reset_sync``           reset synchronizer with test bypass
 ``cmb_clock_gate``           wrapper of ``sg13g2_slgcp_1``
 ``cmb_duplicate``            register copy that synthesis keeps apart
+``cmb_frame_detect``         frame-start decode of one weight bank
 ============================ =============================================
 
 RTL freeze
 ----------
 
-The base RTL is frozen at commit ``57918c9``, with the outline of the
+The base RTL is frozen at commit ``5c2590b``, with the outline of the
 floorplan table above. From there on, a change to ``rtl/`` needs a reason
 from a report, a review or a failing test, and the coverage check runs in
 CI. The freeze was first declared at ``b9bf1c4``. The routed timing of that
@@ -489,5 +491,8 @@ of the clock-gate enables), which ``648af46`` adds in the same outline. The
 sign-off of ``648af46`` then failed setup on sequencer registers that each
 drove all twelve lanes, and ``57918c9`` adds a copy of each for every SRAM
 channel and for the sign queue, registered rounding carries and the weight
-bank's kept carry selects, again in the same outline (see the run record of
-the register copies).
+bank's kept carry selects. Placement of that netlist then called for a
+frame-start decode in each weight bank and for the register port's delay
+read to take the write data after the register select, which ``5c2590b``
+adds, again in the same outline (see the run record of the register
+copies).

@@ -1,4 +1,4 @@
-Register copies and placement repair (dup1 to dup5)
+Register copies and placement repair (dup1 to dup8)
 ===================================================
 
 The sign-off run of ``base-gate`` failed setup at -1.878 ns. Its worst
@@ -83,7 +83,24 @@ went from the north edge to channel C and back before the read mux::
                                     -0.725   slack (VIOLATED)
 
 The register port now selects the delay register first and joins the write
-data after the select, with the same function.
+data after the select, with the same function. In ``dup6`` that path read
+-0.039 ns, and the form stage was the worst ``clk`` path at -0.391 ns, still
+behind the frame start, which one decode beside the antenna pins sent to
+all twelve banks through a buffer tree (1.60 ns decoded, 3.04 ns at the
+bank's select in ``dup2``).
+
+Each weight bank now decodes the frame start for its own form stage from
+the registered valid bits, the lane enables and the spacing flag
+(``cmb_frame_detect``, kept apart in synthesis as the register copies are).
+``dup7`` placed at -0.144 ns on ``clk`` and -0.001 ns on ``hclk``, with the
+weight write at +0.496 ns: repair had reached its target of 0.55 ns, and
+the last legalization took 0.054 ns from it. With a margin of 0.6 ns
+(``dup8``, the files of commit 5c2590b) every placement target of the
+specification is met in one run: ``clk`` -0.145 ns, ``hclk`` -0.025 ns,
+weight write +0.580 ns and the weight-bank region at 0.394 against the
+block's 0.457, at 51.2 % by the project's own figure. The floorplan check
+and the early sign-off run were not run on it here; CI runs both on its
+own placement of the same files.
 
 ============ ======== ======== ======== ======== ============ ======== ============ ===========
 run          clk WNS  clk TNS  hclk WNS hclk TNS weight write cells    utilization  weight-bank
@@ -94,11 +111,14 @@ dup1         -0.571   -33.627  -0.309   -1.425   -0.127       81,990   51.4 %   
 dup2         -0.552   -23.866  -0.250   -0.885   +0.197       81,219   51.4 %       0.414/0.463
 dup4         -0.255   -4.204   -0.725   -0.943   +0.499       77,422   51.1 %       0.399/0.457
 dup5         -0.168   -3.112   -0.725   -0.916   +0.499       77,422   51.1 %       0.399/0.458
+dup6         -0.391   -14.350  -0.039   -0.041   +0.540       79,342   51.2 %       0.402/0.464
+dup7         -0.144   -1.544   -0.001   -0.001   +0.496       76,466   51.2 %       0.399/0.454
+dup8         -0.145   -2.537   -0.025   -0.025   +0.580       77,287   51.2 %       0.394/0.457
 ============ ======== ======== ======== ======== ============ ======== ============ ===========
 
 Every run is ``make place`` at the slow corner in ``func`` with ideal
 clocks, scan flip-flops, 5 % derates and the SDC's uncertainty, at 4
-threads (``dup1``, ``dup2``) or 6 (``dup4``, ``dup5``).
+threads (``dup1``, ``dup2``, ``dup7``), 5 (``dup8``) or 6 (``dup4`` to ``dup6``).
 
 Tree and global route of dup1
 -----------------------------
@@ -109,3 +129,28 @@ broadcast classes above are gone. The form stage (-0.578 ns) and the LMS
 error chain from ``combiner.first`` (-0.629 ns) led, both placement
 figures of that run. Global routing read -1.746 ns, against -1.357 ns for
 ``base-gate``, on the placement that ``dup2`` and ``dup4`` replaced.
+
+Tree, global route and detailed route of dup4
+---------------------------------------------
+
+``dup4`` went on through the tree, global routing and detailed routing
+with the files of commit adfe756 (8 threads). The tree left ``clk`` at
+-0.324 ns and ``hclk`` at -0.836 ns with hold met at both corners, global
+routing had no overflow and read -1.011 ns, and detailed routing ended
+without violation. On sign-off's corner-scaled extraction the routed
+database read -2.663 ns, led by the sign queue's copy of the pass start
+and by the frame start::
+
+   -2.662    38 lms_error.pop_copy.q -> lms_error.queue_1[]
+   -2.550    48 lms_error.pop_copy.q -> lms_error.queue_2[]
+   -2.244   154 ant_in.valid_pin[] -> lane[].weight_bank.way[].formed_carry[]
+   -2.237    52 combiner.frame_step[] -> lane[].weight_bank.way[].formed_step[]
+   -2.060    70 ant_in.valid_pin[] -> lane[].ring.count[]
+
+The copy of the pass start sits beside the queue, and the queue's 144
+registers spread towards the twelve banks that read them, so one driver
+still reaches all of them. The banks' own frame decode (``dup7``, ``dup8``)
+came after this run. The ECO stage's repair reached -1.263 ns on its
+estimates, against -0.260 ns in ``base-gate``; its second route was still
+running when these records were written, and no sign-off was run on this
+netlist.

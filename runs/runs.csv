@@ -41,3 +41,14 @@ base-gate,2026-12-21,816d238,eco,-1.878,-195.830,-0.988,-0.033,0,0,87787,51.0,re
 ww_final,2026-12-21,5cccbc0,place,-0.206,-6.365,-0.063,,,,81709,51.2,trial after freeze: weight-bank apply stage with kept carry selects; weight write +0.089 ns; taken out again at 4a50d68
 syn_final2,2026-12-21,ff8a8d7,place,-0.166,-2.437,-0.301,,,,80507,51.2,weight accumulators' cones in their own ABC run and a second placement under partial blockages over the bank bins; density 0.410 against 0.460; weight write -0.084 ns; same figures in CI from a clean clone
 base-gate,2026-12-21,816d238,signoff,-1.878,,,-0.033,,0,90190,51.0,whole sign-off: FAIL only on the stale IR pending row; open slack clocks electrical; IR 0.28 %; DRC LVS antenna routing equivalence RTL pass; removal in shift -0.381 ns; 144.1 mW; recorded in runs/signoff.csv
+dup1,2026-12-21,57918c9,place,-0.571,-33.627,-0.309,,,,81990,51.4,register copies; scan enable buffered at placement (flow change committed in adfe756); first attempt without it stalled in repair at -18.6 ns on an SRAM enable; weight write -0.127 ns
+dup2,2026-12-21,57918c9,place,-0.552,-23.866,-0.250,,,,81219,51.4,copies held in their channels and weight-write repair margin 0.5 ns (flow committed in adfe756); form stage rippled behind the frame start; weight write +0.197 ns
+dup3,2026-12-21,57918c9,floorplan,,,,,,,66884,51.8,form-stage cones in an ABC run of their own with the main script; 13400 um2 more cells; stopped
+dup4,2026-12-21,adfe756,place,-0.255,-4.204,-0.725,,,,77422,51.1,both own ABC runs with &nf; weight write +0.499 ns; density 0.399 against 0.457; AHB read path lost 0.4 ns in legalization
+dup4,2026-12-21,adfe756,cts,-0.324,-6.913,-0.836,0.050,,,82550,51.1,lanes 8 to 11 ring registers all in channel C; gated spread 0.259 ns
+dup4,2026-12-21,adfe756,groute,-1.011,-298.494,-1.205,0.050,0,,82719,51.1,no overflow; global-route estimates
+dup4,2026-12-21,adfe756,route,-2.663,-1046.698,-1.705,-0.140,0,0,82719,51.1,no router violation; corner-scaled extraction; worst: pass-start copy into the sign queue and frame start into the form stage
+dup5,2026-12-21,adfe756,place,-0.168,-3.112,-0.725,,,,77422,51.1,adfe756 with the sizing pass after legalization that 9db9ef1 commits; weight write +0.499 ns
+dup6,2026-12-21,9db9ef1,place,-0.391,-14.350,-0.039,,,,79342,51.2,register port joins write data after the delay select; weight write +0.540 ns with margin 0.55 ns; density 0.402 against 0.464
+dup7,2026-12-21,9db9ef1,place,-0.144,-1.544,-0.001,,,,76466,51.2,each weight bank decodes its own frame start (RTL committed with run dup8); weight write +0.496 ns; density 0.399 against 0.454
+dup8,2026-12-21,5c2590b,place,-0.145,-2.537,-0.025,,,,77287,51.2,each weight bank decodes its own frame start; weight-write repair margin 0.6 ns; weight write +0.580 ns; density 0.394 against 0.457; every placement target of the specification met

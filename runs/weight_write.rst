@@ -374,7 +374,12 @@ mu through the shift::
 
    weight write WNS   0.499 ns  worst lane[7].weight_bank.mu_select[2]$_DFFE_PN0P_/Q -> cdc.weights[1138]$_DFF_PN0_/D
 
-and the margin in the flow is now 0.55 ns.
+With 0.55 ns (``dup6``, ``dup7``) repair reached its target, and the last
+legalization took up to 0.054 ns from it (+0.540 and +0.496 ns placed). The
+margin in the flow is now 0.6 ns, and run ``dup8`` keeps +0.580 ns on the
+weight-write paths with both clocks inside their limits. The worst of those
+paths starts at the form stage's sign bit. Clock tree, routing and sign-off
+were not run on this netlist, so the margin is a placement figure.
 
 ========================= ======== ======== ======== ============ ======== ============ ===========
 run                       clk WNS  clk TNS  hclk WNS weight write cells    utilization  weight-bank
@@ -384,4 +389,7 @@ run                       clk WNS  clk TNS  hclk WNS weight write cells    utili
 ``dup2``, margin 0.5      -0.552   -23.866  -0.250   +0.197       81,219   51.4 %       0.414/0.463
 ``dup4``, form cones      -0.255   -4.204   -0.725   +0.499       77,422   51.1 %       0.399/0.457
 ``dup5``, sizing pass     -0.168   -3.112   -0.725   +0.499       77,422   51.1 %       0.399/0.458
+``dup6``, margin 0.55     -0.391   -14.350  -0.039   +0.540       79,342   51.2 %       0.402/0.464
+``dup7``, frame decode    -0.144   -1.544   -0.001   +0.496       76,466   51.2 %       0.399/0.454
+``dup8``, margin 0.6      -0.145   -2.537   -0.025   +0.580       77,287   51.2 %       0.394/0.457
 ========================= ======== ======== ======== ============ ======== ============ ===========
