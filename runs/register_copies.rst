@@ -99,8 +99,17 @@ the last legalization took 0.054 ns from it. With a margin of 0.6 ns
 specification is met in one run: ``clk`` -0.145 ns, ``hclk`` -0.025 ns,
 weight write +0.580 ns and the weight-bank region at 0.394 against the
 block's 0.457, at 51.2 % by the project's own figure. The floorplan check
-and the early sign-off run were not run on it here; CI runs both on its
-own placement of the same files.
+passed on it::
+
+   outline 2328.48 x 1455.30 um (1.6000:1), utilization 51.23 %, 12 SRAMs, 345 ports, 0 cells in keep-outs
+   scan chains of 1181, 1181, 1181, 1181, 1180, 1180, 1180, 1180 flip-flops
+   FLOORPLAN CHECK PASS
+
+The early sign-off run was not run on it here. CI ran it on its own
+placement of the same files at 8 threads (commit ebd4bb2), where the
+floorplan check passed as well and the placed figures were ``clk``
+-0.128 ns, ``hclk`` +0.016 ns, weight write +0.559 ns and density 0.401
+against 0.458.
 
 ============ ======== ======== ======== ======== ============ ======== ============ ===========
 run          clk WNS  clk TNS  hclk WNS hclk TNS weight write cells    utilization  weight-bank

@@ -52,3 +52,4 @@ dup5,2026-12-21,adfe756,place,-0.168,-3.112,-0.725,,,,77422,51.1,adfe756 with th
 dup6,2026-12-21,9db9ef1,place,-0.391,-14.350,-0.039,,,,79342,51.2,register port joins write data after the delay select; weight write +0.540 ns with margin 0.55 ns; density 0.402 against 0.464
 dup7,2026-12-21,9db9ef1,place,-0.144,-1.544,-0.001,,,,76466,51.2,each weight bank decodes its own frame start (RTL committed with run dup8); weight write +0.496 ns; density 0.399 against 0.454
 dup8,2026-12-21,5c2590b,place,-0.145,-2.537,-0.025,,,,77287,51.2,each weight bank decodes its own frame start; weight-write repair margin 0.6 ns; weight write +0.580 ns; density 0.394 against 0.457; every placement target of the specification met
+ci-ebd4bb2,2026-12-21,ebd4bb2,place,-0.128,-1.914,0.016,,,,,51.2,CI from a clean clone with an empty HOME at 8 threads; weight write +0.559 ns; density 0.401 against 0.458; floorplan check and early sign-off pass; 22 min 57 s

@@ -79,9 +79,10 @@ Closed:
   at least 0.5 ns on the weight-write path, and the weight-bank region
   below the block's average density, all in one run (dup8, the files of
   commit 5c2590b).
-- Eight scan chains stitched by location. `make scan-shift` passed on the
-  final netlist of run base-gate, and `make four-state` passes on the RTL
-  (and in CI); each was seen to fail on a damaged input.
+- Eight scan chains of 1,180 and 1,181 flip-flops stitched by location
+  (dup8). `make scan-shift` passed on the final netlist of run base-gate,
+  and `make four-state` passes on the RTL (and in CI); each was seen to
+  fail on a damaged input.
 - The netlist of 648af46 routed to GDS and signed off whole in both modes
   and at three corners (run base-gate, `runs/gates_and_eco.rst`,
   `runs/signoff.csv`): IR drop, LVS, DRC, antennas, equivalence and hold at
@@ -137,7 +138,10 @@ The test command is `.ci/run`, which runs `make ci`:
   rail at least every two TopMetal1 pitches), and the same check on a
   damaged copy, which must fail
 
-From a clean clone `.ci/run` took CITIME at CIHASH, beside an ECO run.
+From a clean clone with an empty HOME `.ci/run` passed in 23 minutes on
+eight threads at ebd4bb2, beside an ECO run. Its own placement of the same
+files met every placement target as well (`clk` -0.128 ns, `hclk` +0.016
+ns, weight write +0.559 ns, weight-bank density 0.401 against 0.458).
 Stages are `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
 `eco` and `finish` (GDS). Results go to `build/`; each stage reruns when
 the content of its inputs or settings changes. `make signoff` rebuilds from
