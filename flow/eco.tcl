@@ -40,6 +40,7 @@ if {$setup_failing || $hold_failing} {
     }
     # The margins leave room for the new nets' detours, which placement
     # estimates do not see.
+    set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     source flow/rebuffer_chains.tcl

@@ -75,15 +75,24 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # repair on routed estimates
+# Liberty allows 2.5 ns of transition, and long nets were left on single
+# strength buffers at 1.2 to 2.2 ns, which extraction after detailed routing
+# made worse still. Repair works to a tighter transition of the flow's own.
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
-# Setup is left to the ECO stage on extracted parasitics. On the frozen
-# netlist the global-route estimates read -2.12 ns with 3,266 failing
-# endpoints against -0.11 ns and 60 after the tree, and repair against them
-# had not finished a pass on either netlist after 20 minutes.
+
+# Setup repair here only resizes and swaps pins, so that the routed
+# estimates stay valid. Full repair against them had not finished a pass in
+# 20 minutes on an older netlist.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -112,6 +112,10 @@ SRAM_CLOCK_BUFFER_NS := 0.12
 SRAM_CLOCK_WIRE_NS_PER_UM := 0.0002
 HOLD_SLACK_MARGIN := 0.05
 
+# Transition limit for repair on routed nets, well inside Liberty's 2.5 ns,
+# about a tenth of the sample period.
+REPAIR_MAX_SLEW := 0.75
+
 # routing
 SIGNAL_LAYER_TOP := Metal5
 ROUTING_LAYERS := Metal2-Metal5
