@@ -28,9 +28,9 @@ PLACE_SETTINGS := $(COMMON_SETTINGS) ASYNC_INPUTS PLACE_DENSITY WEIGHT_BANK_DENS
 CTS_SETTINGS := $(COMMON_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER \
 	SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_NS SRAM_CLOCK_WIRE_NS_PER_UM SRAM_CLOCK_ADVANCE_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 GROUTE_SETTINGS := $(COMMON_SETTINGS) ANTENNA_CELL ANTENNA_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS FILL_CELLS \
-	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_MAX_SLEW
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_MAX_SLEW EXTRACTION_SCALE LAYER_RC
 ROUTE_SETTINGS := $(COMMON_SETTINGS) ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
-ECO_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE ECO_SETUP_MARGIN REPAIR_MAX_SLEW ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS ECO_HOLD_MARGIN
+ECO_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC ECO_SETUP_MARGIN REPAIR_MAX_SLEW ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS ECO_HOLD_MARGIN
 FINISH_SETTINGS := $(COMMON_SETTINGS) IMAGE_WIDTH GDS_FILES GDS_ALLOW_EMPTY
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(LIB_SLOW)
@@ -41,14 +41,14 @@ PLACE_INPUTS := $(OUT)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/scan.tc
 
 CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/gate_placement.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
-GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/layer_rc.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
 ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl flow/antenna_rounds.tcl
-ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 
-.PHONY: all synth floorplan place cts groute route eco finish early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow signoff clean FORCE
 all: place
 
 synth: $(OUT)/synth.v
@@ -233,6 +233,12 @@ NETLIST ?= $(OUT)/6_final.v
 SCAN_REPORT ?= $(OUT)/reports/scan_chains.rpt
 FOUR_STATE_DAMAGED := $(OWN)/four_state_damaged
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
+
+# layer figures for LAYER_RC, fitted to the routed database and the
+# extraction that the ECO stage makes of it
+fit-layer-rc: $(OUT)/6_eco.odb
+	$(OPENROAD) scripts/layer_lengths.tcl > $(LOGS)/layer_lengths.log 2>&1 || { tail -n 20 $(LOGS)/layer_lengths.log; exit 1; }
+	python3 scripts/fit_layer_rc.py $(OUT)/5_2_route.spef $(LOGS)/layer_lengths.log
 
 scan-shift:
 	@mkdir -p $(OWN)

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 

@@ -122,6 +122,10 @@ ROUTING_LAYERS := Metal2-Metal5
 # Sign-off scales the nominal extraction by corner, and the ECO stage
 # repairs on the same figures.
 EXTRACTION_SCALE := slow 1.12 fast 0.88
+# Resistance (kohm/um) and nominal capacitance (pF/um) of the routing layers,
+# written by scripts/fit_layer_rc.py from the 2,825 nets that span over
+# 200 um in the routed database of run dup4.
+LAYER_RC := Metal2 0.00225 0.000145 Metal3 0.0012 0.000158 Metal4 0.000751 0.000147 Metal5 0.000794 0.000185
 # The ECO stage routes the block again after its repair, and the new route
 # lengthens nets that the repair estimated from placement (run base-ch:
 # -0.460 ns at the repair, -1.401 ns after the second route).
