@@ -53,3 +53,13 @@ dup6,2026-12-21,9db9ef1,place,-0.391,-14.350,-0.039,,,,79342,51.2,register port 
 dup7,2026-12-21,9db9ef1,place,-0.144,-1.544,-0.001,,,,76466,51.2,each weight bank decodes its own frame start (RTL committed with run dup8); weight write +0.496 ns; density 0.399 against 0.454
 dup8,2026-12-21,5c2590b,place,-0.145,-2.537,-0.025,,,,77287,51.2,each weight bank decodes its own frame start; weight-write repair margin 0.6 ns; weight write +0.580 ns; density 0.394 against 0.457; every placement target of the specification met
 ci-ebd4bb2,2026-12-21,ebd4bb2,place,-0.128,-1.914,0.016,,,,,51.2,CI from a clean clone with an empty HOME at 8 threads; weight write +0.559 ns; density 0.401 against 0.458; floorplan check and early sign-off pass; 22 min 57 s
+fin1,2026-12-22,ae4ab13,cts,-0.075,-0.515,-0.004,0.050,,,82272,51.2,netlist of 5c2590b on the placement of dup8; free registers' spread 0.303 ns
+fin1,2026-12-22,ae4ab13,groute,-1.038,-268.855,-0.098,0.050,0,,82390,51.2,no overflow; platform layer figures; worst valid_pin into ring counts and read pointers; stopped for fin2
+fin2,2026-12-22,c0ba3f8,groute,-0.714,-45.469,0.053,0.050,0,,82594,51.2,fin1's tree database; 0.75 ns transition for repair and sizing-only setup repair; -1.310 ns and TNS -248.9 ns read again with the fitted layer figures
+fin2,2026-12-22,c0ba3f8,route,-1.194,-108.774,-0.391,-0.001,0,0,82594,51.2,no router violation; corner-scaled extraction before the ECO repair
+fin3,2026-12-22,ddda8fb,groute,-1.162,-122.578,-0.475,0.048,0,,82815,51.2,fin1's tree database; fitted layer figures scaled by corner, so not comparable with fin2's own global-route figures
+ci-ddda8fb,2026-12-22,ddda8fb,place,-0.108,-1.670,0.017,,,,,51.2,CI from a clean clone with an empty HOME at 8 threads beside two flow runs; weight write +0.577 ns; density 0.399 against 0.457; floorplan check and early sign-off pass; 27 min 14 s
+form1,2026-12-22,ddda8fb,floorplan,,,,,,,63895,52.1,RTL trial not committed: frame-start phase formed on its own adds; bench 13 of 13; 27700 um2 more cells puts the own utilization outside 51 +-0.5 %; stopped
+fin2,2026-12-22,c0ba3f8,eco,-0.598,-16.582,-0.030,0.056,0,0,84209,51.2,ECO repair to -0.029 ns on its own figures then a second full route and three antenna rounds; corner-scaled extraction
+fin2,2026-12-22,c0ba3f8,signoff,-0.598,-16.59,,0.000,,0,84209,51.2,whole sign-off: FAIL with 25 passed; slack and electrical open; crossings failed on a stale name and clocks on a stale pending row (both corrected); hold met by 0.4 ps; IR 0.15 %; 153.4 mW; recorded in runs/signoff.csv
+fin3,2026-12-22,ddda8fb,route,-0.916,-54.933,-0.260,0.017,0,0,82815,51.2,no router violation; one antenna net left after three rounds; corner-scaled extraction before the ECO repair; ECO stage not ended at the time of the record

@@ -68,7 +68,7 @@ reason = "commit and read acknowledge toggles from clk to hclk, each through a t
 
 [[crossing]]
 scheme = "qualified"
-from = ["bank_adapt_en", "bank_delay", "bank_frac", "bank_gain", "bank_mu", "bank_shift",
+from = ["bank_adapt_en", "bank_delay", "bank_gain", "bank_mu", "bank_shift",
         "lane[*].weight_bank.bank_lane_en", "lane[*].weight_bank.bank_reload", "lane[*].weight_bank.seed",
         "cdc.read_index", "cdc.read_status"]
 reason = "the shadow bank and read address are held while a commit or read is busy, and clk copies them only after the synchronized request"

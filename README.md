@@ -12,23 +12,20 @@ clock, with twelve `RM_IHPSG13_1P_256x32_c2_bm_bist` macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the netlist of 648af46 routed after the ECO stage (run
-base-gate, flow of commit 816d238), drawn by `flow/finish.tcl` and reduced
-to 800 pixels and 64 colours with ImageMagick's `convert`.
+The picture is the netlist of 5c2590b routed after the ECO stage (run
+fin2, flow of commit c0ba3f8), drawn by `flow/finish.tcl` and reduced to
+800 pixels and 64 colours with ImageMagick's `convert`.
 `doc/images/placed.png` is the placement of run base.
 
 ## Targets and measured results
 
 The RTL is frozen at commit 5c2590b (`doc/spec.rst`, section RTL freeze),
 in the outline that was fixed at the first freeze. Placement figures come
-from run dup8, the files of commit 5c2590b through `make place`. The
-newest routed run, dup4, took an earlier state of the same work (commit
-adfe756: register copies, but neither the register port's read change nor
-the banks' own frame decode) through the tree, global and detailed routing
-and the ECO stage; it has no sign-off run. Sign-off figures still come from
-run base-gate, the netlist of commit 648af46 routed with the flow of
-commit 816d238 and checked by a whole `signoff run` (signoff 1.6d,
-`--record`). Runs are listed in `runs/runs.csv`.
+from run dup8, the files of commit 5c2590b through `make place`. Routed and
+sign-off figures come from run fin2: dup8's placement taken through the
+tree by the flow of ae4ab13 (run fin1) and from global routing to GDS by
+the flow of c0ba3f8, then checked by a whole `signoff run` (signoff 1.6d,
+`--record`, `build/so_fin2`). Runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -43,29 +40,34 @@ commit 816d238 and checked by a whole `signoff run` (signoff 1.6d,
 | weight-bank density, placed | below the block's average | 0.394 against 0.457 | dup8 |
 | outline | 1.6:1 | die 2328.48 x 1455.30 um, core 2308.32 x 1432.62 um (1.600:1) | base, `check_floorplan` |
 | utilization, own figure | 51% | 51.2 % | dup8 |
-| cells as placed | about 31,000 | 77,287 (dup8); sign-off's `placed_cells` 90,190 after the tree and ECO of base-gate (corrected in the specification) | dup8; base-gate |
-| setup after the tree, slow | 0 | `clk` -0.324 ns, `hclk` -0.836 ns, hold met at both corners | dup4 |
-| setup, routed, func slow | 0 | -2.663 ns before the ECO stage in dup4; -1.878 ns, 551 endpoints at sign-off of base-gate (open) | dup4; base-gate sign-off |
-| hold, routed | 0 | -0.033 ns at fast on 3 scan paths, met at slow and typical (open) | base-gate sign-off |
-| removal in shift | 0 | -0.381 ns on `rst_n` into lane 9's read pointers (open) | base-gate sign-off |
-| static IR drop | 3% per rail | VDD 0.28 %, VSS 0.22 % | base-gate sign-off |
-| power at the workload | none set | 144.1 mW | base-gate sign-off |
-| LVS, equivalence, RTL to netlist | clean | clean | base-gate sign-off |
-| DRC, routing, antennas | clean | clean; dup4 routed without router violation | base-gate sign-off; dup4 |
-| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | 549 ps on lane 9's registers in channel B; 2.70 ns in shift (open) | base-gate sign-off |
-| slew and capacitance | Liberty's limits | 70 pins over slew, 21 drivers over 300 fF at slow (open) | base-gate sign-off |
+| cells as placed | about 31,000 | 77,287 (dup8); 84,209 after the tree and ECO, fillers and diodes apart (corrected in the specification) | dup8; fin2 sign-off |
+| setup, routed, func slow | 0 | -0.598 ns, 85 of 19,822 endpoints (open) | fin2 sign-off |
+| hold, removal, recovery | 0 | met in both modes at slow, typical and fast | fin2 sign-off |
+| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | met | fin2 sign-off |
+| slew and capacitance | Liberty's limits | 23 SRAM data inputs over 0.595 ns (worst 0.705 ns), 7 SRAM data outputs over 64 fF (worst 75.1 fF) at slow (open) | fin2 sign-off |
+| static IR drop | 3% per rail | VDD 0.15 %, VSS 0.10 % | fin2 sign-off |
+| power at the workload | none set | 153.4 mW | fin2 sign-off |
+| LVS, equivalence, RTL to netlist | clean | clean | fin2 sign-off |
+| DRC, routing, antennas | clean | clean (SRAMs checked as black boxes) | fin2 sign-off |
 
 The design is one flat level, so the sign-off command's timing is already
 flat timing and no separate flat run is made.
 
 ## State
 
-Nothing is signed off. The whole `signoff run` of run base-gate ended in
-SIGNOFF FAIL with slack, clocks and electrical open, and `signoff/pending`
-lists every miss with its figure. That run's worst paths started at
-sequencer registers that each drove all twelve lanes. The RTL now has a
-copy of each for every SRAM channel and for the sign queue, and each
-weight bank decodes the frame start for itself (`runs/register_copies.rst`).
+Nothing is signed off. The whole `signoff run` of run fin2 ended in
+SIGNOFF FAIL with 25 checks passed, slack and electrical open, and
+crossings and clocks failed. Crossings failed on a stale name in the
+configuration and clocks on a stale pending row; both are corrected, and
+`--only crossings` passed on the same database afterwards. `signoff/pending`
+lists every remaining miss with its figure. Setup
+at the slow corner misses by 0.598 ns on 85 endpoints, against 1.878 ns on
+551 in the earlier sign-off of the netlist of 648af46 (run base-gate).
+The gain came from the register copies of 57918c9 and 5c2590b and from
+repair to a 0.75 ns transition with sizing on global-route estimates
+(commit c0ba3f8). Routing-layer figures fitted to the block's own
+extraction (commit ddda8fb) came after run fin2 and are in run fin3 only
+(`runs/routed_estimates.rst`).
 
 Closed:
 
@@ -78,37 +80,45 @@ Closed:
 - Placed timing at the slow corner within 5% of the period on both clocks,
   at least 0.5 ns on the weight-write path, and the weight-bank region
   below the block's average density, all in one run (dup8, the files of
-  commit 5c2590b).
-- Eight scan chains of 1,180 and 1,181 flip-flops stitched by location
-  (dup8). `make scan-shift` passed on the final netlist of run base-gate,
-  and `make four-state` passes on the RTL (and in CI); each was seen to
-  fail on a damaged input.
-- The netlist of 648af46 routed to GDS and signed off whole in both modes
-  and at three corners (run base-gate, `runs/gates_and_eco.rst`,
-  `runs/signoff.csv`): IR drop, LVS, DRC, antennas, equivalence and hold at
-  the slow and typical corners are met there.
-- Lanes 8 to 11 keep all their ring registers in channel C now that each
-  channel's register copies are held between its SRAMs (run dup4).
+  commit 5c2590b), and again in CI's own placement at ddda8fb.
+- Eight scan chains of 1,180 and 1,181 flip-flops stitched by location.
+  `make scan-shift` passes on the final netlist of run fin2, and
+  `make four-state` passes on the RTL (and in CI); each was seen to fail on
+  a damaged input.
+- The netlist of 5c2590b routed to GDS and signed off whole in both modes
+  and at three corners (run fin2): hold, removal, clock slew and port skew
+  are met there, and the lane split of lanes 8 to 11 that caused the clock
+  misses of base-gate is gone.
 
 Open:
 
-- Routed setup. In run dup4 the pass start's copy in the LMS error unit
-  (-2.662 ns into the sign queue) and the frame start (-2.244 ns into the
-  weight banks' form stage) led after detailed routing, against -1.011 ns
-  on global-route estimates. The banks' own frame decode came after that
-  run. The sign queue, spread towards the banks that read it, is the next
-  item.
+- Routed setup, -0.598 ns. The worst paths run from the antenna valid pin
+  registers through each weight bank's own frame-start decode into its form
+  stage. There the frame start selects the phase sample ahead of the two
+  adds that form the step, so the decode and about 4.4 ns of adds and
+  wire are in series. An RTL trial that formed that phase on adds of its
+  own passed the bench but put the project's utilization at 52.1 %,
+  outside the frozen outline's 51 +-0.5 %, and is not committed
+  (`runs/routed_estimates.rst`). The fix has to come without added area.
+- SRAM pin limits: 23 data inputs over the macro's transition limit and 7
+  data outputs over its load limit after the ECO stage's second route. The
+  capture registers are placed by the global placer up to 255 um from
+  their `A_DOUT` pins, where the architecture places them along the pin
+  edge.
+- The ECO stage's second route loses part of its repair (-0.029 ns on its
+  estimates, -0.598 ns after routing in fin2). Repair that keeps the routed
+  wires failed on earlier databases (`runs/gates_and_eco.rst`).
+- Run fin3, with the fitted layer figures (commit ddda8fb), read -0.916 ns
+  and 171 failing endpoints after detailed routing, against -1.194 ns and
+  346 for fin2. Its ECO stage had not ended at the time of this record, so
+  it has no final or sign-off figures.
 - The placed figures vary by about 0.2 ns between netlists that differ
   only slightly (`runs/register_copies.rst`), and the weight-write margin
   rests on a flow-only repair target of 0.6 ns on those paths.
-- Hold at fast, removal and clock skew in shift, and slew and capacitance
-  after the ECO's second route, as listed for base-gate. The lane split that
-  caused the clock and removal misses is gone at placement (dup4), and has
-  not been through sign-off.
-- The netlist of 5c2590b has been placed, not routed. `make signoff` at
-  HEAD builds it, and has not been run.
-- Size: 90,190 placed cells after the tree and ECO against the requirement's
-  estimate of 31,000, corrected in the specification.
+- `make signoff` from an empty folder has not been run at HEAD; run fin2
+  ran by make from the tree database of fin1, whose placement is dup8's.
+- Size: 84,209 placed cells after the tree and ECO against the
+  requirement's estimate of 31,000, corrected in the specification.
 - The final drop (automatic slip) is specified but not built.
 
 ## Documents
@@ -138,10 +148,11 @@ The test command is `.ci/run`, which runs `make ci`:
   rail at least every two TopMetal1 pitches), and the same check on a
   damaged copy, which must fail
 
-From a clean clone with an empty HOME `.ci/run` passed in 23 minutes on
-eight threads at ebd4bb2, beside an ECO run. Its own placement of the same
-files met every placement target as well (`clk` -0.128 ns, `hclk` +0.016
-ns, weight write +0.559 ns, weight-bank density 0.401 against 0.458).
+From a clean clone with an empty HOME `.ci/run` passed in 27 minutes on
+eight threads at ddda8fb, beside two flow runs. Its own placement of the
+same files met every placement target as well (`clk` -0.108 ns, `hclk`
++0.017 ns, weight write +0.577 ns, weight-bank density 0.399 against
+0.457).
 Stages are `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
 `eco` and `finish` (GDS). Results go to `build/`; each stage reruns when
 the content of its inputs or settings changes. `make signoff` rebuilds from
