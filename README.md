@@ -148,11 +148,11 @@ The test command is `.ci/run`, which runs `make ci`:
   rail at least every two TopMetal1 pitches), and the same check on a
   damaged copy, which must fail
 
-From a clean clone with an empty HOME `.ci/run` passed in 27 minutes on
-eight threads at ddda8fb, beside two flow runs. Its own placement of the
-same files met every placement target as well (`clk` -0.108 ns, `hclk`
-+0.017 ns, weight write +0.577 ns, weight-bank density 0.399 against
-0.457).
+From a clean clone with an empty HOME `.ci/run` passed in 28 minutes on
+eight threads at 6087205 (and at ddda8fb in 27 minutes, beside two flow
+runs). Its own placement at 6087205 met every placement target as well
+(`clk` -0.102 ns, `hclk` +0.009 ns, weight write +0.572 ns, weight-bank
+density 0.393 against the average).
 Stages are `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
 `eco` and `finish` (GDS). Results go to `build/`; each stage reruns when
 the content of its inputs or settings changes. `make signoff` rebuilds from
