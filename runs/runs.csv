@@ -63,3 +63,4 @@ form1,2026-12-22,ddda8fb,floorplan,,,,,,,63895,52.1,RTL trial not committed: fra
 fin2,2026-12-22,c0ba3f8,eco,-0.598,-16.582,-0.030,0.056,0,0,84209,51.2,ECO repair to -0.029 ns on its own figures then a second full route and three antenna rounds; corner-scaled extraction
 fin2,2026-12-22,c0ba3f8,signoff,-0.598,-16.59,,0.000,,0,84209,51.2,whole sign-off: FAIL with 25 passed; slack and electrical open; crossings failed on a stale name and clocks on a stale pending row (both corrected); hold met by 0.4 ps; IR 0.15 %; 153.4 mW; recorded in runs/signoff.csv
 fin3,2026-12-22,ddda8fb,route,-0.916,-54.933,-0.260,0.017,0,0,82815,51.2,no router violation; one antenna net left after three rounds; corner-scaled extraction before the ECO repair; ECO stage not ended at the time of the record
+ci-6087205,2026-12-22,6087205,place,-0.102,-1.102,0.009,,,,,51.2,CI from a clean clone with an empty HOME at 8 threads; weight write +0.572 ns; density 0.393 against 0.452; floorplan check and early sign-off pass; 28 min 25 s
