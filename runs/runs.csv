@@ -64,3 +64,9 @@ fin2,2026-12-22,c0ba3f8,eco,-0.598,-16.582,-0.030,0.056,0,0,84209,51.2,ECO repai
 fin2,2026-12-22,c0ba3f8,signoff,-0.598,-16.59,,0.000,,0,84209,51.2,whole sign-off: FAIL with 25 passed; slack and electrical open; crossings failed on a stale name and clocks on a stale pending row (both corrected); hold met by 0.4 ps; IR 0.15 %; 153.4 mW; recorded in runs/signoff.csv
 fin3,2026-12-22,ddda8fb,route,-0.916,-54.933,-0.260,0.017,0,0,82815,51.2,no router violation; one antenna net left after three rounds; corner-scaled extraction before the ECO repair; ECO stage not ended at the time of the record
 ci-6087205,2026-12-22,6087205,place,-0.102,-1.102,0.009,,,,,51.2,CI from a clean clone with an empty HOME at 8 threads; weight write +0.572 ns; density 0.393 against 0.452; floorplan check and early sign-off pass; 28 min 25 s
+h1,2026-12-22,887f11b,place,-0.144,-1.544,-0.001,,,,,51.2,make signoff from an empty folder at 8 threads; weight write +0.537 ns; weight-bank density 0.399 against 0.454
+h1,2026-12-22,887f11b,cts,-0.004,-0.005,0.002,,,,81441,51.2,tree and repair on placement estimates
+h1,2026-12-22,887f11b,groute,-0.976,-59.078,0.030,,0,,81985,51.2,fitted layer figures; sizing and pin-swap repair
+h1,2026-12-22,887f11b,route,-0.782,-21.143,0.145,,0,0,81985,51.2,corner-scaled extraction before the ECO repair
+h1,2026-12-22,887f11b,eco,-0.334,-3.103,0.264,0.092,0,0,82921,51.2,ECO repair then second full route and antenna rounds; flow figures equal sign-off's
+h1,2026-12-22,887f11b,signoff,-0.334,-3.102,,-0.024,,0,82921,51.2,whole sign-off: FAIL with 27 passed; slack and electrical open; record failed on the fin2 setup figure (renewed); removal in shift at fast -0.024 ns on rst_n; IR 0.24 %; 152.2 mW; DRC and LVS clean

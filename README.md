@@ -12,8 +12,8 @@ clock, with twelve `RM_IHPSG13_1P_256x32_c2_bm_bist` macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the netlist of 5c2590b routed after the ECO stage (run
-fin2, flow of commit c0ba3f8), drawn by `flow/finish.tcl` and reduced to
+The picture is run h1 after the ECO stage (`make signoff` from an empty
+build folder at commit 887f11b), drawn by `flow/finish.tcl` and reduced to
 800 pixels and 64 colours with ImageMagick's `convert`.
 `doc/images/placed.png` is the placement of run base.
 
@@ -22,10 +22,9 @@ fin2, flow of commit c0ba3f8), drawn by `flow/finish.tcl` and reduced to
 The RTL is frozen at commit 5c2590b (`doc/spec.rst`, section RTL freeze),
 in the outline that was fixed at the first freeze. Placement figures come
 from run dup8, the files of commit 5c2590b through `make place`. Routed and
-sign-off figures come from run fin2: dup8's placement taken through the
-tree by the flow of ae4ab13 (run fin1) and from global routing to GDS by
-the flow of c0ba3f8, then checked by a whole `signoff run` (signoff 1.6d,
-`--record`, `build/so_fin2`). Runs are listed in `runs/runs.csv`.
+sign-off figures come from run h1: `make signoff` at commit 887f11b from an
+empty build folder at 8 threads, synthesis to GDS and the whole `signoff run`
+(signoff 1.6d) with the own scripts. Runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -40,34 +39,28 @@ the flow of c0ba3f8, then checked by a whole `signoff run` (signoff 1.6d,
 | weight-bank density, placed | below the block's average | 0.394 against 0.457 | dup8 |
 | outline | 1.6:1 | die 2328.48 x 1455.30 um, core 2308.32 x 1432.62 um (1.600:1) | base, `check_floorplan` |
 | utilization, own figure | 51% | 51.2 % | dup8 |
-| cells as placed | about 31,000 | 77,287 (dup8); 84,209 after the tree and ECO, fillers and diodes apart (corrected in the specification) | dup8; fin2 sign-off |
-| setup, routed, func slow | 0 | -0.598 ns, 85 of 19,822 endpoints (open) | fin2 sign-off |
-| hold, removal, recovery | 0 | met in both modes at slow, typical and fast | fin2 sign-off |
-| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | met | fin2 sign-off |
-| slew and capacitance | Liberty's limits | 23 SRAM data inputs over 0.595 ns (worst 0.705 ns), 7 SRAM data outputs over 64 fF (worst 75.1 fF) at slow (open) | fin2 sign-off |
-| static IR drop | 3% per rail | VDD 0.15 %, VSS 0.10 % | fin2 sign-off |
-| power at the workload | none set | 153.4 mW | fin2 sign-off |
-| LVS, equivalence, RTL to netlist | clean | clean | fin2 sign-off |
-| DRC, routing, antennas | clean | clean (SRAMs checked as black boxes) | fin2 sign-off |
+| cells as placed | about 31,000 | 77,287 (dup8); 82,921 after the tree and ECO, fillers and diodes apart (corrected in the specification) | dup8; h1 |
+| setup, routed, func slow | 0 | -0.334 ns, 27 of 19,822 endpoints (open) | h1 sign-off |
+| hold, removal, recovery | 0 | hold met everywhere; removal in shift at fast -0.024 ns on rst_n into the reset synchronizer (open) | h1 sign-off |
+| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | met (72 ps, 0.21 ns) | h1 sign-off |
+| slew and capacitance | Liberty's limits | 20 SRAM data inputs over 0.595 ns (worst 0.673 ns), 9 SRAM data outputs over 64 fF (worst 78.5 fF) at slow (open) | h1 sign-off |
+| static IR drop | 3% per rail | 0.24 % | h1 sign-off |
+| power at the workload | none set | 152.2 mW | h1 sign-off |
+| LVS, equivalence, RTL to netlist | clean | clean | h1 sign-off |
+| DRC, routing, antennas | clean | clean (SRAMs checked as black boxes) | h1 sign-off |
 
 The design is one flat level, so the sign-off command's timing is already
 flat timing and no separate flat run is made.
 
 ## State
 
-Nothing is signed off. The whole `signoff run` of run fin2 ended in
-SIGNOFF FAIL with 25 checks passed, slack and electrical open, and
-crossings and clocks failed. Crossings failed on a stale name in the
-configuration and clocks on a stale pending row; both are corrected, and
-`--only crossings` passed on the same database afterwards. `signoff/pending`
-lists every remaining miss with its figure. Setup
-at the slow corner misses by 0.598 ns on 85 endpoints, against 1.878 ns on
-551 in the earlier sign-off of the netlist of 648af46 (run base-gate).
-The gain came from the register copies of 57918c9 and 5c2590b and from
-repair to a 0.75 ns transition with sizing on global-route estimates
-(commit c0ba3f8). Routing-layer figures fitted to the block's own
-extraction (commit ddda8fb) came after run fin2 and are in run fin3 only
-(`runs/routed_estimates.rst`).
+Nothing is signed off. Run h1, `make signoff` from an empty build folder
+at commit 887f11b, ended in SIGNOFF FAIL with 27 checks passed, slack and
+electrical open, and record failed because `runs/signoff.csv` still held the
+setup figure of run fin2 (-0.598 ns); the file is renewed from run h1 with
+`--only slack --record`. `make scan-shift` (8 chains of 1,180 and 1,181),
+`make four-state` and the floorplan check passed in the same run.
+`signoff/pending` lists every remaining miss with its figure.
 
 Closed:
 
@@ -80,44 +73,35 @@ Closed:
 - Placed timing at the slow corner within 5% of the period on both clocks,
   at least 0.5 ns on the weight-write path, and the weight-bank region
   below the block's average density, all in one run (dup8, the files of
-  commit 5c2590b), and again in CI's own placement at ddda8fb.
-- Eight scan chains of 1,180 and 1,181 flip-flops stitched by location.
-  `make scan-shift` passes on the final netlist of run fin2, and
-  `make four-state` passes on the RTL (and in CI); each was seen to fail on
-  a damaged input.
-- The netlist of 5c2590b routed to GDS and signed off whole in both modes
-  and at three corners (run fin2): hold, removal, clock slew and port skew
-  are met there, and the lane split of lanes 8 to 11 that caused the clock
-  misses of base-gate is gone.
+  commit 5c2590b), and again in CI's placement at 6087205 and in run h1
+  (clk -0.144 ns, hclk -0.001 ns, weight write +0.537 ns, density 0.399
+  against 0.454).
+- `make signoff` rebuilds synthesis to GDS from an empty folder and runs the
+  command and the own scripts (run h1, about five hours at 8 threads).
+- DRC, LVS, antennas, routing, equivalence, RTL to netlist, crossings, IR
+  drop (0.24 %), clock slew and port skew pass on run h1.
 
 Open:
 
-- Routed setup, -0.598 ns. The worst paths run from the antenna valid pin
-  registers through each weight bank's own frame-start decode into its form
-  stage. There the frame start selects the phase sample ahead of the two
-  adds that form the step, so the decode and about 4.4 ns of adds and
-  wire are in series. An RTL trial that formed that phase on adds of its
-  own passed the bench but put the project's utilization at 52.1 %,
-  outside the frozen outline's 51 +-0.5 %, and is not committed
-  (`runs/routed_estimates.rst`). The fix has to come without added area.
-- SRAM pin limits: 23 data inputs over the macro's transition limit and 7
-  data outputs over its load limit after the ECO stage's second route. The
-  capture registers are placed by the global placer up to 255 um from
-  their `A_DOUT` pins, where the architecture places them along the pin
-  edge.
-- The ECO stage's second route loses part of its repair (-0.029 ns on its
-  estimates, -0.598 ns after routing in fin2). Repair that keeps the routed
-  wires failed on earlier databases (`runs/gates_and_eco.rst`).
-- Run fin3, with the fitted layer figures (commit ddda8fb), read -0.916 ns
-  and 171 failing endpoints after detailed routing, against -1.194 ns and
-  346 for fin2. Its ECO stage had not ended at the time of this record, so
-  it has no final or sign-off figures.
-- The placed figures vary by about 0.2 ns between netlists that differ
-  only slightly (`runs/register_copies.rst`), and the weight-write margin
-  rests on a flow-only repair target of 0.6 ns on those paths.
-- `make signoff` from an empty folder has not been run at HEAD; run fin2
-  ran by make from the tree database of fin1, whose placement is dup8's.
-- Size: 84,209 placed cells after the tree and ECO against the
+- Routed setup, -0.334 ns on 27 endpoints (run h1; -0.598 ns on 85 in
+  run fin2). The worst paths run from the antenna valid pin registers
+  through each weight bank's own frame-start decode into its form stage.
+  There the frame start selects the phase sample ahead of the two adds
+  that form the step, so the decode and about 4.4 ns of adds and wire are
+  in series. An RTL trial that formed that phase on adds of its own put the
+  utilization at 52.1 %, outside the frozen outline's 51 +-0.5 %, and is not
+  committed (`runs/routed_estimates.rst`).
+- Removal in shift at the fast corner, -0.024 ns on `rst_n` into the first
+  stage of the sample-domain reset synchronizer (2 endpoints, run h1).
+- SRAM pin limits: 20 data inputs over the macro's transition limit (worst
+  0.673 ns) and 9 data outputs over its load limit (worst 78.5 fF) after
+  the ECO stage's second route (run h1). The capture registers are placed
+  by the global placer away from their `A_DOUT` pins (up to 255 um in run
+  fin2), where the architecture places them along the pin edge.
+- The ECO stage's second route loses part of its repair; in run h1 the
+  route read -0.782 ns and the ECO stage's final extraction -0.334 ns,
+  equal to sign-off's figure.
+- Size: 82,921 placed cells after the tree and ECO against the
   requirement's estimate of 31,000, corrected in the specification.
 - The final drop (automatic slip) is specified but not built.
 
