@@ -73,3 +73,9 @@ load_ff = 10
 figure = "sample_rate_msps"
 value = "1000.0 / (period_ns * bench_sample_cycles)"
 min = 17.5
+
+# outline frozen with the base RTL: die 2328.48 x 1455.30 um (1.6:1), 51% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3388600
+max = 3388700
