@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed twice before design work, each time by reading the
-requirements and the plan alone and working concrete cases through it. Every
-case below held for the plan as written. The table gives the fix now in the
+requirements and the plan alone and working concrete cases through it. The
+automatic slip of the final drop was reviewed once more in the same way,
+from the requirements and the specification, before its RTL. Every case
+below held for the text as written. The table gives the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
 named by their ``+test`` value. A run marked "open" has not passed yet; the
 README lists the state of each.
@@ -64,9 +66,9 @@ Second review
 ===== ======== ============================================ ============================================ ==============================
 no.   severity failing case                                 fix                                          covered by
 ===== ======== ============================================ ============================================ ==============================
-R15   high     A slip moves the read pointer but the tap    On a slip up the tap line holds for that     final drop's bench (not built
-               line shifts as usual, so a slip up repeats   pass; on a slip down it shifts by two with   yet; rule in the specification,
-               a sample and a slip down skips one, and      an extra read in a spare slot. Later         section Automatic slip)
+R15   high     A slip moves the read pointer but the tap    On a slip up the tap line holds for that     final drop's bench
+               line shifts as usual, so a slip up repeats   pass; on a slip down it shifts by two with   ``slip_move`` (not built yet)
+               a sample and a slip down skips one, and      an extra read in a spare slot. Later
                errors in flight update shifted weights      updates then pair correctly.
                from misaligned taps.
 R16   high     With a plain shift by mu, every step at      The step is rounded with a dither of mu      bench ``dither`` (mu = 9, 12,
@@ -92,3 +94,41 @@ cannot be provoked by the bench. The fix rests on the two extra request
 stages. The crossing constraint of 7.0 ns keeps the skew between the two
 synchronizer paths below one ``clk`` period, so the reset state always
 arrives first.
+
+Review of automatic slip
+------------------------
+
+===== ======== ============================================ ============================================ ==============================
+no.   severity failing case                                 fix                                          covered by
+===== ======== ============================================ ============================================ ==============================
+R20   high     Weights (200, 100, -60, 30) round to (1, 0,  A call needs a largest tap energy of at      final drop's bench
+               0, 0) and call a slip down.                  least FLOOR (32) and E_out above E_in +      ``slip_measure`` and
+                                                            MARGIN (16). A slip that would take NET      ``slip_range`` (not built yet)
+                                                            beyond 8 is refused with LIMIT set.
+R21   medium   Magnitude sums call a slip on w0 = (100,     Tap energy is q_I^2 + q_Q^2 with q =         final drop's bench
+               100), w1 = (180, 0), but not after a 45      abs(w10) >> 4, from two 6 x 6 squarers a MAC ``slip_measure`` (not built
+               degree turn.                                 unit. A tie at the margin or between e_0 and yet)
+                                                            e_3 calls for nothing.
+R22   medium   INTEGER + NET can land after a pending slip, A commit that clears ADAPT_EN, SLIP_EN or    final drop's bench
+               and NET clears only with a new INTEGER.      SLIPMASK bit a cancels a pending slip. Every ``slip_commit`` (not built
+                                                            DELAYa write sets the delay at the next      yet)
+                                                            commit and clears NET. The interface gives
+                                                            the software sequence.
+R23   medium   An estimate of 55.07 % against 56 %, while   Now about 55.2 % with the squarers, stated   first synthesis of the final
+               the unit estimates ran 40 to 60 % low.       as an estimate for the first synthesis of    drop and the own utilization
+                                                            the drop to check. If it is over, the        check in CI (not run yet)
+                                                            measure is first cut to one unit that serves
+                                                            the MAC groups in turn.
+R24   low      The weight move adds a 3:1 select after the  Only the moved weights are specified. Each   final drop's bench
+               update's carry select and saturation.        slot's operand, sample and sign may be       ``slip_move`` (not built yet)
+                                                            steered from its neighbour a cycle early.    and the drop's routed timing
+R25   low      The interface says a lane slips only while   A lane is measured only while its enables    final drop's bench
+               enabled, but a pending slip is still made.   are set, and a commit that clears one        ``slip_commit`` (not built
+                                                            cancels a pending slip.                      yet)
+R26   low      A slip down from D = 10 at pass 100 skips    The I/O latency is stated through T0 with    final drop's bench
+               sample 93 in T0, and a slip up holds 92      these two exceptions, and the 18 cycles      ``slip_move`` (not built yet)
+               there twice.                                 count from INTEGER plus NET.
+R27   low      LIMIT at a refusal that meets a              The slip is refused first and LIMIT is set,  final drop's bench
+               delay-setting copy is not given. A dropped   then the copy applies. Each slip is counted  ``slip_range`` and
+               read can lose COUNT.                         in at most one read.                         ``slip_reset`` (not built yet)
+===== ======== ============================================ ============================================ ==============================

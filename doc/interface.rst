@@ -98,17 +98,22 @@ Registers
 offset   name           access  domain   fields
 ======== ============== ======= ======== ========================================
 0x000    CONTROL        RW      bank     [11:0] LANE_EN, [12] ADAPT_EN,
-                                         [16] SLIP_EN (reserved, reads 0)
+                                         [16] SLIP_EN (final drop, reserved
+                                         and read as 0 in the base)
 0x004    RELOAD         RW      bank     [11:0] reload seeds at the next commit
 0x008    COMMIT         RW      hclk     write [0] = 1: commit the bank;
                                          read [0] BUSY, [1] SAMPLE_RESET
 0x00C    INFO           RO      hclk     [4:0] NUM_MACS, [12:8] N
 0x010    PARAM          RW      bank     [3:0] MU, [19:8] GAIN, [27:24] SHIFT
+0x014    SLIPMASK       RW      bank     final drop only, unmapped in the base:
+                                         [11:0] SLIP_LANE, bit a for antenna a
 0x040    DELAY0..11     RW      bank     [8:0] INTEGER, [19:16] FRACTION;
          (+4 a)                          antenna a at 0x040 + 4a
 0x080    STATUS         RC      clk      [11:0] LANE_MISS, [31:16] OVERRUN
-0x0C0    SLIPCOUNT0..11 RO      hclk     reserved, reads 0 with no wait state
-         (+4 a)
+0x0C0    SLIPCOUNT0..11 RO      hclk     base: reserved, reads 0 with no wait
+         (+4 a)                          state
+0x0C0    SLIPCOUNT0..11 RC      clk      final drop: [15:0] NET, [23:16] COUNT,
+         (+4 a)                          [31] LIMIT, antenna a at 0x0C0 + 4a
 0x400    WEIGHT         RO      clk      antenna a, tap j: I at 0x400 + 32a + 8j,
                                          Q at 0x404 + 32a + 8j, [17:0] sign-extended
 ======== ============== ======= ======== ========================================
@@ -123,6 +128,63 @@ while the sample domain is in reset, as seen on ``hclk``. It falls at the same
 ``hclk`` edge at which BUSY rises for the automatic commit, so software that
 waits for SAMPLE_RESET = 0 and BUSY = 0 sees the bank copied.
 
+The final drop, ``echinacea_slip``, has the same ports and the same
+registers except those marked final drop above.
+
+Slip registers
+--------------
+
+Lane a is measured only while the copied configuration has SLIP_EN and
+SLIPMASK bit a set, and only while the lane is enabled and adapts. A commit
+that clears any of these cancels a pending slip of lane a, unless its copy
+falls on the pass start at which that slip is made. SLIP_EN and SLIPMASK are
+written to the shadow bank and applied by a commit like the rest of it, and
+both reset to 0. How a slip is called for and made is given in the
+specification's section on automatic slip.
+
+In the final drop a write to DELAYa also marks lane a, and the next commit
+sets the lane's delay as one that enables, disables or reloads the lane
+does, whether or not INTEGER has changed. The delay in force then becomes
+INTEGER and NET becomes 0, a pending slip of the lane is cancelled, and the
+lane is held off. The mark is kept and cleared as RELOAD bit a is.
+
+SLIPCOUNTa gives the slip state of antenna a.
+
+======== ====== ==============================================================
+field    bits   content
+======== ====== ==============================================================
+NET      15:0   net slip, the delay in force less INTEGER, within -8 to 8,
+                two's complement sign-extended from bit 4
+COUNT    23:16  slips made since the last read, saturating at 255
+LIMIT    31     set when a slip has been refused since the last read, because
+                it would have taken the delay in force outside 0 to 511 or
+                NET outside -8 to 8
+======== ====== ==============================================================
+
+A read returns all three fields and clears COUNT and LIMIT. NET is not
+changed by a read. It follows the slips and returns to 0 at every commit
+that sets the lane's delay. Every field is 0 after a sample-domain reset, and
+a fabric reset leaves them as they are.
+
+In the final drop SLIPCOUNT is a ``clk`` register. A read waits for the word
+through the read handshake, within the same limits as STATUS and WEIGHT, and
+ends with ERROR while the sample domain is in reset. The word is copied just
+after a pass start, as a weight is, or while idle. Slips and refusals take
+effect at pass starts, so each is counted in at most one read. It is counted
+in none when a fabric reset drops the read that cleared it.
+
+To change the delay of a lane that may slip, software:
+
+1. clears SLIPMASK bit a, or SLIP_EN for every lane, and commits,
+2. waits for BUSY = 0 and reads SLIPCOUNTa, whose NET is then final,
+3. writes the new delay to DELAYa, adding NET to INTEGER where the slips
+   are to be kept,
+4. sets the bit again and commits.
+
+The first commit either cancels a pending slip or meets it at its pass
+start, where the slip is made before the copy, and the lane is not measured
+after it. The last commit sets the delay, so NET starts again from 0.
+
 Commit
 ------
 
@@ -130,7 +192,8 @@ A write of 1 to COMMIT[0] sets BUSY and sends a request to the ``clk`` domain,
 which copies the whole bank at the next pass start, or at once when no frame
 has started for 4N cycles, and returns an acknowledge. BUSY reads 1 until the
 acknowledge arrives. While BUSY is set, writes to CONTROL, RELOAD, PARAM,
-DELAY and COMMIT wait with ``ahb_hreadyout`` low; reads do not.
+DELAY, COMMIT and, in the final drop, SLIPMASK wait with ``ahb_hreadyout``
+low; reads do not.
 
 Where requests meet
 -------------------
@@ -167,4 +230,20 @@ I and Q of one weight read in turn       each word is from some pass start; whil
                                          passes
 STATUS read and a lane miss or overrun   the event counts toward the next read
 in the same cycle
+SLIPCOUNT read and a slip or refusal     final drop: a read copied after that pass
+at the same pass start                   start includes it
+SLIPCOUNT read while, or pending when,   ERROR in the final drop, 0 with no wait state
+the sample domain is in reset            in the base
+fabric reset during a SLIPCOUNT read     final drop: the read is dropped. If its request
+                                         had reached the ``clk`` side, COUNT and LIMIT
+                                         are cleared and their values are lost.
+weight read and a slip in the same pass  final drop: the read returns the weight after
+                                         the update and the move of that pass start
+commit that sets lane a's delay, or      final drop: the slip is not made or counted.
+clears ADAPT_EN, SLIP_EN or SLIPMASK     A commit that sets the delay also makes NET 0.
+bit a, while a slip of lane a is pending
+commit at the pass start of a slip       final drop: the slip is made and counted, or
+                                         refused with LIMIT set, then the copy applies
+DELAYa write that leaves INTEGER as it   final drop: the next commit sets the delay and
+is                                       makes NET 0
 ======================================== =============================================

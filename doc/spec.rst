@@ -58,6 +58,40 @@ ahead, prefix adders in the form stage, an apply stage whose carries only
 select between sums formed in advance, and registered rounding carries for
 its timing margin.
 
+The final drop's slip logic is estimated at about 39 flip-flops and 715
+cells a lane, most of them in the weight-write path.
+
+========================================== ========== =======
+part, each lane                            flip-flops cells
+========================================== ========== =======
+delay in force, hold-off, pending slip,    23         175
+COUNT and LIMIT
+skipped sample and extra read address      16         50
+double shift of the tap line               0          90
+weight move, 144 bits three ways           0          400
+total                                      39         715
+========================================== ========== =======
+
+The measure adds one unit to each of the three MAC groups, of about 50
+flip-flops and 620 cells each, most of them in its four 6 x 6 squarers. The
+register port adds about 38 flip-flops and 300 cells. In all the drop adds
+about 660 flip-flops and 10,700 cells, or about 132,000 um2 after scan
+replacement, which raises the utilization in the frozen outline from 51.2 %
+to about 55.2 %. That is about 16 % more cells and 12 % more cell area than
+the base, against the requirement's estimate of 8 %. The weight move and the
+double shift account for most of the difference, and the slip cannot be made
+without them. The slip constants are fixed, not registers, and the net slip
+is held in 5 bits, to keep the drop small.
+
+These figures are estimates, and the first synthesis of the final drop must
+check them against the limit of 56 %. The 0.8 points left cover an error of
+about 20 % in the drop's area, while the unit estimates of the base came out
+40 to 60 % above the plan's. If the drop comes out over, the measure is cut
+first: one unit then serves the three MAC groups in turn, so that each lane
+is measured in every third pass, which saves about 1,100 cells (0.4 points).
+An excess beyond that needs a change to the slip itself, which is reviewed
+again before its RTL.
+
 Frames and passes
 -----------------
 
@@ -89,22 +123,25 @@ advances by one after every frame. Each channel of four rings has its own
 copy of p, of the read slot and of the tap-line shift, because one register
 each could not reach all twelve lanes in the cycle. Frame m writes sample m at p(m). Pass m
 reads, for lane a, the sample at p(m) - D_a (modulo 512), where D_a is the
-lane's integer delay in force. With D_a = 0 the pass reads the sample that
-its own frame has just written.
+lane's delay in force for that pass. In the base it is the lane's integer
+delay, and in the final drop the integer delay plus the lane's net slip (see
+Automatic slip). With D_a = 0 the pass reads the sample that its own frame
+has just written.
 
 Each lane counts the samples written since it was enabled (W_a, saturating at
-511). A read is valid when D_a <= W_a, where W_a counts the samples written
-before the current frame. A valid read returns a sample that was written
-since the lane was enabled. An invalid read enters the tap line with its
-valid flag low.
+511). A read is valid when D_a <= W_a, where D_a is the delay that the read
+is made at and W_a counts the samples written before the current frame. A
+valid read returns a sample that was written since the lane was enabled. An
+invalid read enters the tap line with its valid flag low.
 
 Tap line
 --------
 
 Each lane has a tap line of six samples T0 to T5, each with a valid flag.
 At the start of pass m the line shifts by one: T0 takes the sample read for
-pass m and Tj takes the old T(j-1). A disabled lane's line does not shift and
-its valid flags are low.
+pass m and Tj takes the old T(j-1). A slip moves it by none or two instead
+(see Automatic slip). A disabled lane's line does not shift and its valid
+flags are low.
 
 The filter of pass m uses T0 to T3 after the shift, which hold the reads of
 passes m to m - 3. The update committed at the start of pass m uses T2 to T5
@@ -247,13 +284,24 @@ Fixed latencies
 ---------------
 
 Both hold in every mode, for every delay, lane mask, gain, input rate and
-``NUM_MACS``.
+``NUM_MACS``, and in the final drop across every slip, with the two
+exceptions given below.
 
 I/O latency
   The output of pass m reaches ``comb_valid`` exactly 18 cycles after the
-  frame of sample m is registered. Sample k of antenna a therefore
-  contributes to the output of pass k + D_a, 18 cycles after frame k + D_a.
-  At the full rate that is 18 + N D_a cycles after sample k.
+  frame of sample m is registered, and T0 of lane a in pass m holds sample
+  m - D_a, where D_a is the delay in force for the read of that pass.
+  Sample k of antenna a therefore stands in T0 in pass k + D_a, whose
+  output follows 18 cycles after frame k + D_a. At the full rate that is
+  18 + N D_a cycles after sample k. In the final drop the delay
+  in force is the programmed integer delay plus the net slip, and the 18
+  cycles count from it. A slip made at pass start m, from a delay D, leaves
+  one sample outside this rule:
+
+  * After a slip down, sample m - D never stands in T0. It enters the filter
+    at T1 in pass m.
+  * After a slip up, sample m - 1 - D stands in T0 in both passes m - 1 and
+    m.
 
 Loop latency
   The error of pass m is committed to the weights at the start of pass
@@ -350,9 +398,10 @@ tied low in the RTL. ``A_MEN`` of every SRAM is low while ``scan_en`` is high.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``cmb_clock_gate``, with the test
 enable on ``scan_en`` and registered enables. Each lane has three: the ring
-registers by lane enable, the tap line by lane enable and the shift edge, and
-the weight bank by lane enable and an update or seed load at that edge, so
-weights are clocked at most once a sample. Each enable is loaded a cycle
+registers by lane enable, the tap line by lane enable and the shift edge
+(which a slip up withholds), and the weight bank by lane enable and an
+update, a seed load or a slip at that edge, so weights are clocked at most
+once a sample. Each enable is loaded a cycle
 ahead of its edge. The weight-bank enable is also set for an idle copy that
 a frame start in its own cycle withholds, and the weights then keep their
 value on that edge.
@@ -432,25 +481,233 @@ lead of 0.4 ns over the mean arrival at the lane's capture registers.
 Automatic slip (final drop)
 ---------------------------
 
-The final RTL drop adds automatic slip, which the base reserves (SLIP_EN and
-the slip counts read 0). When a lane's outer-tap energy exceeds its inner
-taps', its delay in force moves by one sample and its weights move by one tap
-at the same pass start. The tap line must move with them, or several outputs
-and updates are formed from misaligned samples:
+The final RTL drop, ``echinacea_slip``, lets each lane follow a delay that
+drifts further than its filter can reach. When a lane's outer taps carry more
+energy than its inner taps, its delay in force moves by one sample toward the
+outer tap and its weights move by one tap the other way at the same pass
+start. The lane's response is kept, and its largest weight returns to the
+middle of the filter. The base reserves the registers (SLIP_EN and the slip
+counts read 0). Slip is off after reset, and while no lane slips the final
+drop behaves exactly as the base. SLIP_EN, SLIPMASK and SLIPCOUNT are given
+in the interface description.
 
-* Delay up by one at pass m: the line does not shift at that pass start, and
-  the weights become (w1, w2, w3, 0). The sample that pass m would read is
-  already in T0.
-* Delay down by one at pass m: the line shifts by two, taking the sample that
-  the lower delay skipped from an extra read in a spare SRAM slot, and the
-  weights become (0, w0, w1, w2).
+Constants
+~~~~~~~~~
 
-The update due at that pass start is applied before the weights move. With
-the line moved this way, T(j+2) before each later pass start again holds the
-sample that formed weight j's term three passes earlier, so errors still in
-the sign queue update the right weights. The delay in force is held within 0
-to 511, and a slip that would leave that range is not made and sets a status
-bit.
+The slip has four constants. They are fixed in the RTL, because registers
+for them would add area to a drop that is already close to its utilization
+limit.
+
+=========== ========== ======================================================
+constant    value      use
+=========== ========== ======================================================
+FLOOR       32         least energy of the largest tap for a call
+MARGIN      16         amount by which the outer energy must exceed the inner
+WINDOW      8          largest magnitude of the net slip, in samples
+HOLDOFF     64         passes from a call to the earliest next call
+=========== ========== ======================================================
+
+A seed tap has an energy of 256 in the measure. FLOOR is an eighth of that,
+so a lane whose weights stay below about 0.35 of a seed tap never slips,
+because its delay cannot be judged from weights that small. MARGIN keeps a
+flat or two-path response from slipping on the rounding of the squares.
+WINDOW bounds how far a lane can move from its programmed delay. The slip is
+meant to take up the drift that the delay model leaves between software
+updates. A lane that needs more than a few samples has a fault in its model
+or its signal, which software must see, and a window of 8 also keeps the net
+slip to 5 bits. HOLDOFF covers the three passes of the sign queue and leaves
+the moved weights time to adapt.
+
+Delay in force
+~~~~~~~~~~~~~~
+
+The delay in force of lane a is
+
+  D_a = INTEGER_a + S_a
+
+where INTEGER_a is the copied integer delay and S_a is the lane's net slip,
+the sum of the slips made since its delay was last set. A copy sets the
+delay of lane a when it enables or disables the lane, carries its reload bit
+or carries a write of its DELAY register. Setting the delay clears S_a,
+cancels a pending slip and holds the lane off, and as in the base it moves
+the read from the next pass on. Any other copy leaves S_a as it is. D_a
+always lies within 0 to 511, and S_a within -WINDOW to WINDOW. The interface
+description gives the sequence by which software changes the delay of a
+slipping lane.
+
+Measure
+~~~~~~~
+
+Each lane is measured once a pass, on the weights that the filter of that
+pass uses, which are the weights after its pass start. The magnitude of the
+rounded operand w10 (see Filter and array sum) of the I and of the Q part of
+each weight is cut to its upper six bits:
+
+  q = abs(w10) >> 4
+
+q lies within 0 to 32, and is 32 only for w10 = -512. The energy of tap j and
+the outer and inner energies are
+
+  e_j = q_I^2 + q_Q^2,  0 to 2048 (12 bits)
+
+  E_out = e_0 + e_3,  E_in = e_1 + e_2,  0 to 4096 (13 bits)
+
+A slip is called for when all of the following hold:
+
+* the largest e_j is at least FLOOR,
+* E_out > E_in + MARGIN,
+* e_0 differs from e_3.
+
+It moves the delay down when e_0 > e_3 and up when e_3 > e_0. A largest
+e_j equal to FLOOR passes, while E_out equal to E_in + MARGIN, or e_0 equal
+to e_3, calls for nothing. Sums of squares give the same
+energy at every carrier phase, apart from the rounding to six bits. The
+measure is taken in the MAC array from the operands that it selects for the
+filter, with one squarer for the I and one for the Q operand of each MAC
+unit, so no lane keeps a copy of the rounding. Only one pass's weights are
+used, because the weights are already the average that the LMS loop forms.
+
+For weights shaped like the seed interpolators and scaled to between half
+and the whole of the seed values, a slip is called for when the delay comes
+within about 0.13 to 0.24 sample of an outer tap. After the slip the delay
+lies about 1.8 samples from the other outer tap, so slipping back needs a
+drift of about 1.6 samples.
+
+Lane a is measured in pass m only when the configuration that the filter of
+pass m uses has LANE_EN, ADAPT_EN, SLIP_EN and SLIPMASK bit a set, its taps
+T0 to T5 are all valid after pass start m, and it is not held off.
+
+A lane is held off in the HOLDOFF - 1 passes that follow a pass in which a
+slip was called for, whether that slip is made, refused or cancelled, so
+after a call in pass m the next can come in pass m + HOLDOFF at the
+earliest. A copy that sets the delay holds the lane off in the same way from
+the first pass whose filter uses it (pass p) to pass p + HOLDOFF - 1.
+
+Timing
+~~~~~~
+
+A slip called for in pass m is made in pass m + 3.
+
+======================= =====================================================
+when                    step
+======================= =====================================================
+pass m                  measure, as the MAC array selects the operands of
+                        pass m (edges 5 to 12)
+frame m + 2, edge 3     slip down only: extra read of the skipped sample
+frame m + 3, edge 2     read of pass m + 3 at the new delay
+pass start m + 3        update, weights and tap line moved, NET and COUNT
+                        changed, or LIMIT set for a refused slip
+======================= =====================================================
+
+The measure must reach its lane before edge 3 of frame m + 2, which comes at
+least 2N + 3 edges after frame m. That leaves several cycles to form it and
+to carry it from the MAC array to the lane, and it places the extra read one
+pass ahead of the slip.
+
+Moving the line and the weights
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At pass start m + 3 these steps are made in order:
+
+1. The update due at that edge is applied from T2 to T5 before the line
+   moves, as at every pass start.
+2. The weights move by one tap. A slip up gives (w1, w2, w3, 0) and a slip
+   down (0, w0, w1, w2), where each w is a complex 18-bit weight after step 1
+   and 0 is zero in I and Q.
+3. The tap line moves. On a slip up it does not shift, and the read of pass
+   m + 3 is not used, because it returns the sample already in T0. On a slip
+   down it shifts by two. T0 takes the read of pass m + 3, T1 the skipped
+   sample and Tj the old T(j-2) for j = 2 to 5. The valid flags move in the
+   same way, and the skipped sample's flag is set, because that sample is
+   newer than T0, which was valid at the measure.
+4. S_a and the lane's NET move by one, and its COUNT is raised by one.
+5. A copy at that edge applies as in Configuration. A seed load replaces the
+   moved weights.
+
+The implementation may instead steer each slot's weight operand, sample and
+sign from its neighbour (zeros for the new tap) a cycle before the pass
+start, since the slip is known from pass m, and the weights come out the
+same because every weight uses the same dither.
+
+With the line moved this way, T(j+2) before each of the next three pass
+starts holds the sample that formed the term of the moved weight j three
+passes earlier. The signs of passes m + 1 and m + 2, formed before the
+slip, therefore update the right weights. The new tap (w0 after a slip down,
+w3 after a slip up) starts at zero and adapts from the sample beside it.
+
+Let D be the delay in force before a slip down. The skipped sample is sample
+m + 3 - D, at address r + 1, where r = p(m + 2) - D is the address that pass
+m + 2 reads. The ring reads the word holding address r + 1 at edge 3 of frame
+m + 2, the cycle after that pass's own read, and keeps the half that r + 1
+selects until pass start m + 3. The tap line took the read of pass m + 2 at
+edge 4 from the capture of edge 3, so the extra read does not disturb it, and
+the read of pass m + 3 loads the capture register again. For every D from 1
+to 511 the skipped sample was written at edge 1 of frame m + 3 - D, which is
+frame m + 2 at the latest, before the extra read. Its address is not written
+again until frame m + 515 - D, which is later than frame m + 2. A slip down
+from D = 0 is refused, so it never needs an extra read.
+
+The read of pass m + 3 is valid when the delay after the slip is at most
+W_a, as for every read, and the lane's contribution and update are held at
+zero, as in the base, until the taps that they use are valid. A slip never
+makes a tap invalid. A slip down lowers the delay. At a slip up, W_a has
+grown by three since the measure, at which T0 was valid, or has reached 511,
+so it is at least the new delay.
+
+A slip that would take the delay in force below 0 or above 511, or S_a
+outside -WINDOW to WINDOW, is refused. At pass start m + 3 nothing moves,
+S_a and COUNT stay as they are, and the lane's LIMIT bit is set.
+
+Events around a slip
+~~~~~~~~~~~~~~~~~~~~
+
+A slip is pending from pass m until frame m + 3 starts.
+
+================================ ==========================================
+event                            outcome
+================================ ==========================================
+copy at pass start m + 3         The slip is made and counted, or refused
+                                 with LIMIT set, first. Then the copy
+                                 applies. A seed load replaces the moved
+                                 weights, and a copy that sets the delay
+                                 sets it to INTEGER.
+copy while the slip is pending   The slip is cancelled. Nothing moves, and
+(at pass start m + 1 or m + 2,   COUNT and LIMIT do not change. A copy that
+or while idle) that sets the     sets the delay makes it INTEGER from the
+delay or clears ADAPT_EN,        next read and holds the lane off again.
+SLIP_EN or the lane's SLIPMASK
+bit
+copy that clears ADAPT_EN,       No lane that it concerns is measured from
+SLIP_EN or a SLIPMASK bit        the first pass that uses it.
+copy that sets SLIP_EN or a      The lanes that it concerns are measured
+SLIPMASK bit                     from the first pass that uses it, unless
+                                 they are held off.
+lane enabled by a copy           Seeds load, S_a is 0 and W_a counts from
+                                 0. The lane is held off for HOLDOFF passes
+                                 and is measured only once T0 to T5 are
+                                 valid.
+lane held by its lane count      The lane is not measured. A pending slip
+                                 cannot meet a held lane, because only a
+                                 copy that sets the delay can make a tap
+                                 invalid, and that copy cancels the slip.
+sample-domain reset              Pending slips are dropped, and S_a,
+                                 COUNT, LIMIT and the hold-offs are
+                                 cleared. The lanes are disabled with the
+                                 rest of the copied configuration.
+fabric reset                     Slips go on. A SLIPCOUNT read in flight
+                                 ends as a STATUS read does.
+================================ ==========================================
+
+Outputs around a slip
+~~~~~~~~~~~~~~~~~~~~~
+
+Passes before m + 3 are formed with the old delay and weights, and pass
+m + 3 and later with the new ones. The output of pass m + 3 equals the
+output that the lane would give without the slip, less the term of the
+weight that the move drops (w3 T3 on a slip down and w0 T0 on a slip up,
+with the weights after the update and the line as it would have been). No
+combined sample is added, dropped or delayed, and the samples follow the
+I/O latency of Fixed latencies with its two exceptions.
 
 Units
 -----

@@ -75,6 +75,12 @@ bypassed and commits and reads must still complete. ``reset_fabric`` reads
 STATUS across two fabric resets so that one of them always meets the read
 request toggle at 1.
 
+The ``reload`` run has its own reference of the one adapting lane, written
+from the specification, because the copy point moves with the offset. Its
+sweep must span a pass-start copy and an idle copy, or the run fails. It was
+seen to fail on a weight bank whose registered weight operand misses the
+seed on the edge of an idle copy.
+
 The testbench and the cases are written from the specification and the
 interface description. The mutants check of the sign-off command runs the
 same nine runs against injected faults. One mutant survives: ``idle_reg``
@@ -86,23 +92,48 @@ at a pass start, so no check at the ports can tell the two apart.
 Final drop
 ----------
 
-Automatic slip is not built in this revision. Its testbench adds these runs,
-against a model that moves the tap line as the specification's section on
-automatic slip requires:
+Automatic slip is not built in this revision, and neither is its testbench.
+The final drop's testbench is planned as the same bench with a model that
+slips as the specification's section on automatic slip requires. The nine
+runs above are repeated on the final drop with SLIP_EN low and must pass
+unchanged. The slip runs below are added.
 
-* A slip up and a slip down in mid-stream with adaptation on, checking every
-  output and every weight for the passes around the slip and the three
-  updates still in the sign queue (R15).
-* Slips at both ends of the delay range, where the delay in force must stay
-  within 0 to 511 and the status bit must be set.
-* The slip counts and SLIP_EN, with a slip in the same pass as a commit and
-  as a weight read.
+================== ============================================================ ==============
+run                content                                                      findings
+================== ============================================================ ==============
+``slip_move``      a slip up and a slip down in mid-stream with adaptation on   R15, R24, R26
+                   and three updates in the sign queue, every output and weight
+                   in the passes around each slip, the sample that never stands
+                   in T0 and the one that stands there twice
+``slip_measure``   largest tap energy of 31 and 32, E_out of E_in + 16 and      R20, R21
+                   E_in + 17, e_0 equal to e_3, the weights of R20 and R21, one
+                   response at carrier phases of 0 and 45 degrees
+``slip_range``     slips at delay 0 and 511 and at NET of -8 and 8, each        R20, R27
+                   refused with LIMIT set, and a refusal at the pass start of a
+                   commit that sets the delay
+``slip_holdoff``   two slips in a row, with the second call due 63 and 64       R20
+                   passes after the first, and after a commit that sets the
+                   delay
+``slip_commit``    a slip in the same pass as a commit and as a weight read,    R22, R25
+                   commits during a pending slip that write DELAY, disable the
+                   lane or clear ADAPT_EN, SLIP_EN or SLIPMASK bit a, a DELAY
+                   write with INTEGER unchanged, the software sequence for a
+                   new delay
+``slip_reset``     ``rst_n`` alone with a slip pending and at its pass start,   R27
+                   ``hresetn`` alone during a slip and during a SLIPCOUNT read,
+                   accesses in the first cycle after each
+``slip_workload``  twelve adapting lanes at the full rate with slip on, whose   R15
+                   input delays drift by several samples, then every weight and
+                   SLIPCOUNT
+================== ============================================================ ==============
 
-The ``reload`` run has its own reference of the one adapting lane, written
-from the specification, because the copy point moves with the offset. Its
-sweep must span a pass-start copy and an idle copy, or the run fails. It was
-seen to fail on a weight bank whose registered weight operand misses the
-seed on the edge of an idle copy.
+The checks above apply in every run of the final drop. The I/O latency of 18
+cycles is checked at every output, counted from the delay in force, and the
+loop latency of three passes through every weight read, which the model
+gives only when each error reaches its weights at the start of the third
+pass after it. Every slip run reads SLIPCOUNT after each slip and refusal
+and compares NET, COUNT and LIMIT with the model. ``slip_workload`` prints
+``FIGURE sample_cycles`` as the base workload does.
 
 Coverage
 --------
