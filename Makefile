@@ -17,20 +17,20 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAMPS := $(OUT)/stamps
 LOGS := $(OUT)/logs
 
-COMMON_SETTINGS := TECH_LEF CELL_LEF MACRO_LEF LIB_SLOW LIB_FAST CORNERS DONT_USE
+COMMON_SETTINGS := TECH_LEF CELL_LEF MACRO_LEF LIB_SLOW LIB_FAST CORNERS DONT_USE MACRO SRAM_PIN_MARGIN
 SYNTH_SETTINGS := RTL_FILES NUM_MACS LIB_SLOW DONT_USE SYNTH_PERIOD_PS ABC_SCRIPT ABC_CONES ABC_CONES_SCRIPT ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO PASS_BUFFER
 FLOORPLAN_SETTINGS := $(COMMON_SETTINGS) DIE_SIZE CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO MACRO_SPACING \
 	PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_MIN_DISTANCE SCAN_CHAINS RAIL_WIDTH ROW_HEIGHT STRAP_M5_WIDTH STRAP_M5_PITCH \
 	STRAP_TM1_WIDTH STRAP_TM1_PITCH STRAP_TM1_OFFSET \
 	MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET
-PLACE_SETTINGS := $(COMMON_SETTINGS) ASYNC_INPUTS PLACE_DENSITY WEIGHT_BANK_DENSITY WEIGHT_BANK_BIN WEIGHT_WRITE_MARGIN SCAN_CHAINS SCAN_COLUMN TIE_HI TIE_LO TIE_FANOUT TIE_STRIP SRAM_CLOCK_ADVANCE_NS SETUP_SLACK_MARGIN REPORT_PATHS IMAGE_WIDTH
+PLACE_SETTINGS := $(COMMON_SETTINGS) ASYNC_INPUTS PLACE_DENSITY WEIGHT_BANK_DENSITY WEIGHT_BANK_BIN WEIGHT_WRITE_MARGIN SCAN_CHAINS SCAN_COLUMN TIE_HI TIE_LO TIE_FANOUT TIE_STRIP SRAM_CLOCK_ADVANCE_NS SETUP_SLACK_MARGIN REPORT_PATHS IMAGE_WIDTH REPAIR_MAX_SLEW
 
 CTS_SETTINGS := $(COMMON_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER \
-	SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_NS SRAM_CLOCK_WIRE_NS_PER_UM SRAM_CLOCK_ADVANCE_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+	SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_NS SRAM_CLOCK_WIRE_NS_PER_UM SRAM_CLOCK_ADVANCE_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_MARGIN
 GROUTE_SETTINGS := $(COMMON_SETTINGS) ANTENNA_CELL ANTENNA_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS FILL_CELLS \
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_MAX_SLEW EXTRACTION_SCALE LAYER_RC
 ROUTE_SETTINGS := $(COMMON_SETTINGS) ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
-ECO_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC ECO_SETUP_MARGIN REPAIR_MAX_SLEW ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS ECO_HOLD_MARGIN
+ECO_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC ECO_SETUP_MARGIN REPAIR_MAX_SLEW ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS ECO_HOLD_MARGIN ECO_ROUNDS
 FINISH_SETTINGS := $(COMMON_SETTINGS) IMAGE_WIDTH GDS_FILES GDS_ALLOW_EMPTY
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(LIB_SLOW)
@@ -40,7 +40,7 @@ PLACE_INPUTS := $(OUT)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/scan.tc
 	$(PLATFORM_DIR)/setRC.tcl
 
 CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/gate_placement.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
-	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
+	flow/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_DIR)/setRC.tcl
 GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/layer_rc.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
 ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl flow/antenna_rounds.tcl
@@ -114,6 +114,8 @@ $(OUT)/3_place.odb: $(STAMPS)/place.md5
 # clock trees, SRAM clock taps and repair at both corners
 $(OUT)/4_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -n 20 $(LOGS)/4_cts.log; exit 1; }
+	$(OPENROAD) flow/shift_hold.tcl > $(LOGS)/4_shift_hold.log 2>&1 || { tail -n 20 $(LOGS)/4_shift_hold.log; exit 1; }
+	@grep '^worst slack min' $(LOGS)/4_shift_hold.log
 	@cat $(OUT)/reports/cts_timing.rpt $(OUT)/reports/cts_clock.rpt
 
 # SRAM diodes, global routing, repair on routed estimates, antennas and filler
@@ -158,7 +160,8 @@ check-floorplan: $(OUT)/3_place.odb
 	@grep -v '^\[INFO' $(LOGS)/check_floorplan.log
 
 # The check must fail on a copy with one SRAM mirrored, one pin on the wrong
-# edge and one rail cut from the grid, and must name all three faults.
+# edge, one rail cut from the grid and one capture register moved from its
+# SRAM pin, and must name all four faults.
 check-floorplan-fails: $(OUT)/3_place.odb
 	PLACED_ODB=$(OUT)/3_place.odb DAMAGED_ODB=$(OUT)/damaged.odb $(OPENROAD) tests/cases/damage_floorplan.tcl \
 		> $(LOGS)/damage_floorplan.log 2>&1
@@ -167,6 +170,7 @@ check-floorplan-fails: $(OUT)/3_place.odb
 	grep -q 'FLOORPLAN CHECK FAIL SRAM .* is MX, not R0' $(LOGS)/check_floorplan_damaged.log
 	grep -q 'FLOORPLAN CHECK FAIL port ahb_hsel is on the west edge, not north' $(LOGS)/check_floorplan_damaged.log
 	grep -q 'FLOORPLAN CHECK FAIL 1 VSS rails reach the grid less than every' $(LOGS)/check_floorplan_damaged.log
+	grep -qF 'FLOORPLAN CHECK FAIL capture register lane\[11\].ring.capture\[5\]' $(LOGS)/check_floorplan_damaged.log
 	@grep '^FLOORPLAN CHECK FAIL' $(LOGS)/check_floorplan_damaged.log
 	@echo "check_floorplan failed on the damaged copy, as it must"
 	rm -f $(OUT)/damaged.odb
@@ -272,3 +276,16 @@ four-state-fails:
 	grep -q '^FOUR STATE FAIL .* the first on ahb_hreadyout' $(FOUR_STATE_DAMAGED).log
 	@grep '^FOUR STATE FAIL' $(FOUR_STATE_DAMAGED).log
 	@echo "the four-state check failed without the ahb_hreadyout reset, as it must"
+
+# final drop: the frozen RTL, testbench, model and cases with the patches of
+# eco/slip applied to a copy, and the cases written again by the patched model
+SLIP_SRC := build/slip/src
+.PHONY: slip-src
+slip-src:
+	rm -rf $(SLIP_SRC)
+	mkdir -p $(SLIP_SRC)
+	cp -r rtl tb model tests design.json $(SLIP_SRC)/
+	set -e; for patch in $(sort $(wildcard eco/slip/*.patch)); do \
+		patch -d $(SLIP_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; \
+	done
+	cd $(SLIP_SRC) && python3 model/make_cases.py > /dev/null

@@ -49,16 +49,16 @@ set_output_delay {*}$tester_fabric -max 10.0 [get_ports {ahb_hrdata* ahb_hreadyo
 set_output_delay {*}$tester_fabric -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 
 # clock-domain crossings
-# clk and hclk stay asynchronous on the tester. A chain that changes domain
-# does so through a lockup latch, so crossings keep the functional bound.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# no hold check between asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# hclk to clk, bounded for the same reason
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# no hold check between asynchronous clocks
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# hresetn also reaches the clk side of the fabric reset state, and the
-# tester's 10.0 ns input delay is counted in the arrival at the port, so its
-# bound is that delay plus the crossing bound.
-set_max_delay 17.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# The tester drives clk and hclk in phase from one source, so the two clocks
+# are timed as one: every path between them gets setup and hold at 25 MHz.
+# A chain that changes domain passes a lockup latch, which opens on the
+# falling edge of the launching clock, so the capture in the other domain
+# is checked through the latch and keeps half a period of hold.
+# While scan_en is high every flip-flop loads its scan input, so the
+# functional inputs of the other domain's flip-flops are never captured, and
+# only their hold check between the clocks is dropped. The chains' own
+# crossings run through scan inputs and keep it.
+set hclk_functional [get_pins -of_objects [all_registers -clock hclk] -filter "lib_pin_name == D"]
+set clk_functional [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk] -to $hclk_functional
+set_false_path -hold -from [get_clocks hclk] -to $clk_functional

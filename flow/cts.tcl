@@ -69,7 +69,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-write_db $out/4_cts.odb
+write_db $out/4_cts_func.odb
 
 estimate_parasitics -placement
 set stage cts

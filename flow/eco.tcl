@@ -20,11 +20,21 @@ source flow/timing_report.tcl
 proc failing {corner delay} {
     return [llength [find_timing_paths -corner $corner -path_delay $delay -slack_max 0 -group_path_count 1]]
 }
-set setup_failing [expr {[failing slow max] + [failing fast max]}]
-set hold_failing [expr {[failing slow min] + [failing fast min]}]
-puts "routed database: setup failing [expr {$setup_failing > 0}], hold failing [expr {$hold_failing > 0}]"
 
-if {$setup_failing || $hold_failing} {
+# Each round repairs on the last extraction and then routes the block again.
+# The second route moves the nets that repair estimated from placement, and
+# a later round repairs what that cost (run h1: -0.029 ns at the repair,
+# -0.334 ns after the route). Rounds that route only the changed nets were
+# tried and failed (see the run record of the ECO stage).
+set spef_name 5_2_route
+set rounds 0
+while {$rounds < $::env(ECO_ROUNDS)} {
+    set setup_failing [expr {[failing slow max] + [failing fast max]}]
+    set hold_failing [expr {[failing slow min] + [failing fast min]}]
+    puts "round $rounds: setup failing [expr {$setup_failing > 0}], hold failing [expr {$hold_failing > 0}]"
+    if {!$setup_failing && !$hold_failing} break
+    incr rounds
+
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -37,7 +47,7 @@ if {$setup_failing || $hold_failing} {
     remove_fillers
     estimate_parasitics -placement
     foreach {corner scale} $::env(EXTRACTION_SCALE) {
-        read_spef -corner $corner $out/5_2_route_$corner.spef
+        read_spef -corner $corner $out/${spef_name}_$corner.spef
     }
     # The margins leave room for the new nets' detours, which placement
     # estimates do not see.
@@ -67,10 +77,9 @@ if {$setup_failing || $hold_failing} {
 
     # route again
     # New guides for every net, and every signal wire drawn anew from them.
-    # Routing only the new and changed nets, with the other wires read back
-    # from the database, left the detailed router with 325,000 violations
-    # at 60 % of its first iteration, against a few thousand for the whole
-    # block.
+    # The router cannot read back the wires it ends off grid at SRAM and port
+    # pins (DRT-1010), and with those and the changed nets rerouted among
+    # the kept wires its first pass stood at 311,967 violations.
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -97,9 +106,13 @@ if {$setup_failing || $hold_failing} {
     # The database is written before extraction, which drops the router's
     # patches (15,393 minimum-area markers on Metal2 when written after it).
     write_db $out/6_eco.odb
-    set spef_name 6_eco
+    set spef_name 6_eco_$rounds
     source flow/extract.tcl
-} else {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+puts "ECO rounds: $rounds"
+if {$rounds == 0} {
     # Nothing to repair. The extraction above has dropped the patches from
     # the database in memory, so the routed file is taken as it is.
     file copy -force $out/5_2_route.odb $out/6_eco.odb

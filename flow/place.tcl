@@ -60,6 +60,85 @@ for {set channel 0} {$channel < 3} {incr channel} {
     }
 }
 
+# SRAM pin edges
+# The registers that capture A_DOUT and the cells that drive A_DIN start in
+# the rows along their SRAM's pin edge and are held there through global
+# placement. Left free, capture registers stood up to 255 um from their pins
+# (78.5 fF on A_DOUT against the macro's 64 fF), and the data-input drivers
+# sat at the channel mouth (0.673 ns on A_DIN against 0.595 ns). Even bits
+# are captured in the first row, odd bits in the second, each under its own
+# pin. A data-input net feeds bit b and bit b + 16, so its driver stands
+# midway between them in the third row.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc hold_in_row {inst row x} {
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set x [expr {$x - [[$inst getMaster] getWidth] / 2}]
+    set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+}
+
+set held_at_pins {}
+foreach ram [$block getInsts] {
+    if {![[$ram getMaster] isBlock]} continue
+    set box [$ram getBBox]
+    set facing_south [expr {[$ram getOrient] eq "R0"}]
+    set edge [expr {$facing_south ? [$box yMin] : [$box yMax]}]
+
+    # the three rows nearest the pin edge, on the channel side
+    set candidates {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} continue
+        if {$facing_south && [$row_box yMax] <= $edge} {
+            lappend candidates [list [expr {$edge - [$row_box yMax]}] $row]
+        } elseif {!$facing_south && [$row_box yMin] >= $edge} {
+            lappend candidates [list [expr {[$row_box yMin] - $edge}] $row]
+        }
+    }
+    set rows [lmap entry [lrange [lsort -integer -index 0 $candidates] 0 2] {lindex $entry 1}]
+    if {[llength $rows] != 3} {
+        error "found [llength $rows] rows along the pin edge of [$ram getName], not 3"
+    }
+
+    set data_nets [dict create]
+    foreach iterm [$ram getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} continue
+        if {[regexp {^A_DOUT\[([0-9]+)\]$} $pin -> bit]} {
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [$load getInst]
+                }
+            }
+            if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] findMTerm SCD] eq "NULL"} {
+                error "[$ram getName]/$pin does not drive exactly one register"
+            }
+            hold_in_row [lindex $loads 0] [lindex $rows [expr {$bit % 2}]] [lindex [pin_center $iterm] 0]
+            lappend held_at_pins [lindex $loads 0]
+        } elseif {[string match A_DIN* $pin]} {
+            dict lappend data_nets $net [lindex [pin_center $iterm] 0]
+        }
+    }
+    dict for {net xs} $data_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength $xs] != 2} {
+            error "data-input net [$net getName] of [$ram getName] has no driver or not two pins"
+        }
+        hold_in_row [$driver getInst] [lindex $rows 2] [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+        lappend held_at_pins [$driver getInst]
+    }
+}
+puts "cells held at SRAM pin edges: [llength $held_at_pins]"
+
 # weight-bank density
 # Global placement fills every bin up to PLACE_DENSITY, and the weight banks
 # came out denser than the block's average. A first placement finds the bins
@@ -130,7 +209,7 @@ write_db $out/3_gplace.odb
 foreach blockage $bank_blockages {
     odb::dbBlockage_destroy $blockage
 }
-foreach inst $held_copies {
+foreach inst [concat $held_copies $held_at_pins] {
     $inst setPlacementStatus PLACED
 }
 
@@ -147,6 +226,10 @@ source flow/ties.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 unset_case_analysis [get_ports scan_en]
+# Liberty allows 2.5 ns, and the long nets into the data-input drivers at the
+# SRAM pin edges then left 0.755 ns on A_DIN. Repair works to the flow's own
+# transition limit from here on, as in the later stages.
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

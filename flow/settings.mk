@@ -19,6 +19,9 @@ LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/
 CORNERS := slow fast
 ROW_HEIGHT := 3.78
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+# Share of the SRAM's own pin transition and load limits that repair works
+# to in the flow. Sign-off reads the full limits.
+SRAM_PIN_MARGIN := 0.75
 
 # synthesis
 NUM_MACS ?= 6
@@ -94,6 +97,9 @@ WEIGHT_BANK_BIN := 100
 TIE_FANOUT := 8
 TIE_STRIP := 20.0
 SRAM_CLOCK_ADVANCE_NS := 0.4
+# Transition limit for repair from placement on, well inside Liberty's
+# 2.5 ns, about a tenth of the sample period.
+REPAIR_MAX_SLEW := 0.75
 SETUP_SLACK_MARGIN := 0.0
 REPORT_PATHS := 10
 IMAGE_WIDTH := 1000
@@ -111,10 +117,11 @@ SRAM_CLOCK_BUFFER := sg13g2_buf_4
 SRAM_CLOCK_BUFFER_NS := 0.12
 SRAM_CLOCK_WIRE_NS_PER_UM := 0.0002
 HOLD_SLACK_MARGIN := 0.05
+# Hold margin of the shift-mode repair after the tree, on the reset inputs
+# and chain crossings that only shift mode times. Routing and the later
+# functional repairs lengthen no path that it has fixed by more than this.
+SHIFT_HOLD_MARGIN := 0.05
 
-# Transition limit for repair on routed nets, well inside Liberty's 2.5 ns,
-# about a tenth of the sample period.
-REPAIR_MAX_SLEW := 0.75
 
 # routing
 SIGNAL_LAYER_TOP := Metal5
@@ -130,6 +137,9 @@ LAYER_RC := Metal2 0.00225 0.000145 Metal3 0.0012 0.000158 Metal4 0.000751 0.000
 # lengthens nets that the repair estimated from placement (run base-ch:
 # -0.460 ns at the repair, -1.401 ns after the second route).
 ECO_SETUP_MARGIN := 0.3
+# Repair and route rounds of the ECO stage at most. A round is made only
+# while setup or hold still fails on the last extraction.
+ECO_ROUNDS := 2
 # The second route took 0.083 ns of hold from three scan paths at the fast
 # corner in run base-gate (-0.033 ns at sign-off after a 0.05 ns repair).
 ECO_HOLD_MARGIN := 0.12

@@ -7,10 +7,11 @@ module cmb_ant_in #(
     input  [95:0]  ant_i,
     input  [95:0]  ant_q,
     input  [11:0]  lane_en,
+    input  [11:0]  lane_en_next,
     input          status_clear,
     output         frame_start,
-    output [11:0]  valid_enabled,
-    output         spaced,
+    output [11:0]  valid_enabled_next,
+    output         spaced_next,
     output [191:0] write_sample,
     output [11:0]  lane_miss,
     output [15:0]  overrun
@@ -25,6 +26,8 @@ module cmb_ant_in #(
     reg  [15:0] overrun_count;
     reg  [11:0] miss;
 
+    wire [11:0] valid_enabled;
+    wire        spaced;
     wire        any_valid;
     wire        overrun_now;
     wire [11:0] miss_now;
@@ -57,6 +60,13 @@ module cmb_ant_in #(
         else if (gap != 3'd0)
             gap <= gap - 3'd1;
     end
+
+    // decode for the next cycle
+    // The valid ports feed this logic ahead of their pin registers, so that
+    // each weight bank can hold the frame start in a register of its own.
+    // Their input budget covers the wire to the banks.
+    assign valid_enabled_next = ant_valid & lane_en_next;
+    assign spaced_next = ~frame_start & (gap <= 3'd1);
 
     // samples to the rings, zero for a missing lane
     genvar a;

@@ -21,6 +21,7 @@ module cmb_cdc (
     output              sample_reset_seen,
     output reg  [27:0]  read_hold,
 
+    input               commit_due,
     input               commit_now,
     input               read_now,
     input       [1727:0] weights,
@@ -30,6 +31,7 @@ module cmb_cdc (
     output              read_pending,
     output              status_clear,
     output reg  [11:0]  cfg_lane_en,
+    output      [11:0]  cfg_lane_en_next,
     output reg          cfg_adapt_en,
     output      [3:0]   cfg_mu_next,
     output reg  [11:0]  cfg_gain,
@@ -186,6 +188,12 @@ module cmb_cdc (
         end
 
     assign cfg_mu_next = commit_copy ? bank_mu : cfg_mu;
+
+    // The frame start is left out of this select, which keeps the pin
+    // registers' decode off the path. A frame start withholds the copy, but
+    // it also holds off a frame in the next cycle, so the next cycle's frame
+    // decode never uses these enables then.
+    assign cfg_lane_en_next = commit_due ? bank_lane_en : cfg_lane_en;
 
     // read hold
     wire [17:0] weight_word = weights[read_index * 18 +: 18];

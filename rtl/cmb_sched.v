@@ -10,6 +10,7 @@ module cmb_sched #(
     output [8:0]   write_pointer_next,
     output         idle,
     output         commit_ready_next,
+    output         commit_due,
     output         commit_now,
     output         read_now
 );
@@ -76,6 +77,7 @@ module cmb_sched #(
     end
 
     assign commit_ready_next = ready_next;
+    assign commit_due = ready & commit_pending;
     assign commit_now = ready & commit_pending & ~frame_start;
     assign read_now = read_pending & (frame_step[5] | idle_reg);
 

@@ -57,6 +57,7 @@ module echinacea #(
     wire           read_pending;
     wire           status_clear;
     wire [11:0]    cfg_lane_en;
+    wire [11:0]    cfg_lane_en_next;
     wire           cfg_adapt_en;
     wire [3:0]     cfg_mu_next;
     wire [11:0]    cfg_gain;
@@ -65,8 +66,8 @@ module echinacea #(
     wire [47:0]    cfg_frac;
 
     wire           frame_start;
-    wire [11:0]    valid_enabled;
-    wire           spaced;
+    wire [11:0]    valid_enabled_next;
+    wire           spaced_next;
     wire [191:0]   write_sample;
     wire [11:0]    lane_miss;
     wire [15:0]    overrun;
@@ -77,6 +78,7 @@ module echinacea #(
     wire [2:0]     channel_shift;
     wire           idle;
     wire           commit_ready_next;
+    wire           commit_due;
     wire           commit_now;
     wire           read_now;
 
@@ -156,6 +158,7 @@ module echinacea #(
         .read_ack          (read_ack),
         .sample_reset_seen (sample_reset_seen),
         .read_hold         (read_hold),
+        .commit_due        (commit_due),
         .commit_now        (commit_now),
         .read_now          (read_now),
         .weights           (weights),
@@ -165,6 +168,7 @@ module echinacea #(
         .read_pending      (read_pending),
         .status_clear      (status_clear),
         .cfg_lane_en       (cfg_lane_en),
+        .cfg_lane_en_next  (cfg_lane_en_next),
         .cfg_adapt_en      (cfg_adapt_en),
         .cfg_mu_next       (cfg_mu_next),
         .cfg_gain          (cfg_gain),
@@ -183,10 +187,11 @@ module echinacea #(
         .ant_i        (ant_i),
         .ant_q        (ant_q),
         .lane_en      (cfg_lane_en),
+        .lane_en_next (cfg_lane_en_next),
         .status_clear (status_clear),
         .frame_start  (frame_start),
-        .valid_enabled (valid_enabled),
-        .spaced       (spaced),
+        .valid_enabled_next (valid_enabled_next),
+        .spaced_next  (spaced_next),
         .write_sample (write_sample),
         .lane_miss    (lane_miss),
         .overrun      (overrun)
@@ -204,6 +209,7 @@ module echinacea #(
         .write_pointer_next (write_pointer_next),
         .idle           (idle),
         .commit_ready_next (commit_ready_next),
+        .commit_due     (commit_due),
         .commit_now     (commit_now),
         .read_now       (read_now)
     );
@@ -234,12 +240,37 @@ module echinacea #(
             wire        tap_clk;
             reg         tap_enable;
             wire        lane_stop;
+            wire        bank_frame_start;
+            wire        lane_commit;
             wire [15:0] read_sample;
             wire        read_valid;
-            wire        bank_frame_start;
+
+            // frame start held next to the weight bank
+            cmb_frame_detect frame_detect (
+                .clk           (clk),
+                .rst_n         (rst_sync_n),
+                .valid_enabled (valid_enabled_next),
+                .spaced        (spaced_next),
+                .frame_start   (bank_frame_start)
+            );
+
+            // The lane takes the commit strobe from its own copy of the frame
+            // start, which equals the decode in every cycle, to keep the pin
+            // registers off the paths into its tap line and weights.
+            assign lane_commit = commit_due & ~bank_frame_start;
 
             // a lane that the copy disables clears its history at that edge
-            assign lane_stop = commit_now & ~bank_lane_en[a];
+            assign lane_stop = lane_commit & ~bank_lane_en[a];
+
+            // synthesis translate_off
+            // The copy must equal the decode in every cycle, or the form stage
+            // and the commit of this lane act on the wrong cycle. Checked
+            // mid-cycle, after the edge's updates.
+            always @(negedge clk)
+                if (rst_sync_n)
+                    assert (bank_frame_start == frame_start)
+                        else $error("lane %0d: frame-start register %b, decode of the pin registers %b", a, bank_frame_start, frame_start);
+            // synthesis translate_on
 
             cmb_clock_gate ring_gate (
                 .clk         (clk),
@@ -290,12 +321,6 @@ module echinacea #(
                 .tap_valid   (tap_valid[6*a +: 6])
             );
 
-            cmb_frame_detect frame_detect (
-                .valid_enabled (valid_enabled),
-                .spaced        (spaced),
-                .frame_start   (bank_frame_start)
-            );
-
             cmb_weight_bank #(
                 .NUM_MACS (NUM_MACS)
             ) weight_bank (
@@ -303,7 +328,7 @@ module echinacea #(
                 .rst_n        (rst_sync_n),
                 .scan_en      (scan_en),
                 .frame_step   ({frame_step[4:2], bank_frame_start}),
-                .commit_now   (commit_now),
+                .commit_now   (lane_commit),
                 .commit_ready_next (commit_ready_next),
                 .lane_en      (cfg_lane_en[a]),
                 .adapt_en     (cfg_adapt_en),

@@ -70,3 +70,12 @@ h1,2026-12-22,887f11b,groute,-0.976,-59.078,0.030,,0,,81985,51.2,fitted layer fi
 h1,2026-12-22,887f11b,route,-0.782,-21.143,0.145,,0,0,81985,51.2,corner-scaled extraction before the ECO repair
 h1,2026-12-22,887f11b,eco,-0.334,-3.103,0.264,0.092,0,0,82921,51.2,ECO repair then second full route and antenna rounds; flow figures equal sign-off's
 h1,2026-12-22,887f11b,signoff,-0.334,-3.102,,-0.024,,0,82921,51.2,whole sign-off: FAIL with 27 passed; slack and electrical open; record failed on the fin2 setup figure (renewed); removal in shift at fast -0.024 ns on rst_n; IR 0.24 %; 152.2 mW; DRC and LVS clean
+b0,2026-12-22,83b984a,place,-0.206,-2.080,0.002,,,,77015,51.2,h1's files again on a new machine; weight write +0.524 ns; bank density 0.400 against 0.456
+b0,2026-12-22,83b984a,cts,-0.341,-1.012,-0.002,,,,,51.2,
+b0,2026-12-22,83b984a,groute,-0.798,-43.953,0.000,0.050,0,,82522,51.2,fitted layer figures
+b0,2026-12-22,83b984a,route,-0.764,,,0.022,0,0,,51.2,extraction at the start of the ECO trials e1 (flow figure)
+p1,2026-12-22,83b984a+flow,place,-0.121,-1.651,0.013,,,,77863,51.2,capture registers and data-input drivers held at SRAM pin edges; capture within 36.7 um (b0: 345 um); A_DIN drivers within 140 um (b0: 655 um); weight write +0.543 ns; bank density 0.403 against 0.460
+p2,2026-12-22,83b984a+flow,place,-0.054,-0.251,-0.030,,,,77993,51.2,p1 with the flow's transition limit from placement on and SRAM pin limits at 75 % in repair; weight write +0.542 ns
+p2,2026-12-22,83b984a+flow,cts,-0.023,-0.043,0.009,,,,,51.2,then shift-mode hold repair at 0.1 ns margin (819 buffers; margin set to 0.05 ns after)
+p2,2026-12-22,83b984a+flow,groute,-1.328,-153.066,-0.088,0.052,0,,84324,51.2,worst valid_pin to formed_carry (frame-start class)
+e1,2026-12-22,83b984a+flow,eco,,,,,,311967,,51.2,ECO trials on b0's routed database: incremental global routing stopped the resizer (RSZ-0074 with global-routing estimates; GRT-0703 with placement estimates); keeping the wires of all but 3083 nets gave 311967 router violations in the first pass; stopped

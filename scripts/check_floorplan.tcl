@@ -78,6 +78,7 @@ foreach inst $macros {
     dict lappend row_tops [[$inst getBBox] yMax] $inst
 }
 set tops [lsort -integer -decreasing [dict keys $row_tops]]
+set misoriented {}
 set height [[[lindex $macros 0] getMaster] getHeight]
 if {[llength $tops] != 6} {
     fail "SRAMs stand in [llength $tops] rows, not 6"
@@ -90,6 +91,7 @@ if {[llength $tops] != 6} {
         foreach inst $pair {
             if {[$inst getOrient] ne $expected} {
                 fail "SRAM [$inst getName] in row $row is [$inst getOrient], not $expected"
+                lappend misoriented $inst
             }
             if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
                 fail "SRAM [$inst getName] is [$inst getPlacementStatus], not fixed"
@@ -336,6 +338,65 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 1.1 * [tcl::mathfun
 }
 if {$chained != $scan_flops} {
     fail "chains hold $chained of $scan_flops scan flip-flops"
+}
+
+# SRAM pin edges
+# Each A_DOUT pin drives a single capture register no farther than
+# CAPTURE_REACH from the pin, and each data-input net is driven from no
+# farther than DRIVER_REACH from either of its two pins. Distances run from
+# the pin to the cell's centre, along x and y.
+set capture_reach [expr {40.0 * $dbu}]
+set driver_reach [expr {150.0 * $dbu}]
+proc reach {iterm inst} {
+    set pin [$iterm getBBox]
+    set cell [$inst getBBox]
+    return [expr {abs(([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2)
+        + abs(([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2)}]
+}
+set far_captures 0
+set far_drivers 0
+foreach macro $macros {
+    # a mirrored SRAM is reported once, above
+    if {$macro in $misoriented} continue
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} continue
+        if {[string match A_DOUT* $pin]} {
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [$load getInst]
+                }
+            }
+            if {[llength $loads] != 1} {
+                fail "[$macro getName]/$pin drives [llength $loads] cells, not one capture register"
+            } elseif {[reach $iterm [lindex $loads 0]] > $capture_reach} {
+                incr far_captures
+                if {$far_captures <= 5} {
+                    fail [format "capture register %s stands %.1f um from %s/%s" [[lindex $loads 0] getName] \
+                        [um [reach $iterm [lindex $loads 0]]] [$macro getName] $pin]
+                }
+            }
+        } elseif {[string match A_DIN* $pin]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                fail "[$macro getName]/$pin has no driver"
+            } elseif {[reach $iterm [$driver getInst]] > $driver_reach} {
+                incr far_drivers
+                if {$far_drivers <= 5} {
+                    fail [format "data-input driver %s stands %.1f um from %s/%s" [[$driver getInst] getName] \
+                        [um [reach $iterm [$driver getInst]]] [$macro getName] $pin]
+                }
+            }
+        }
+    }
+}
+if {$far_captures > 5} {
+    fail "[expr {$far_captures - 5}] more capture registers stand away from their pins"
+}
+if {$far_drivers > 5} {
+    fail "[expr {$far_drivers - 5}] more data-input drivers stand away from their pins"
 }
 
 # supply grid

@@ -48,4 +48,10 @@ foreach swire [[$block findNet VSS] getSWires] {
 }
 puts "cut $cut vias from the VSS rail at y $rail_y"
 
+# move one capture register 200 um away from its SRAM pin
+set capture [$block findInst {lane\[11\].ring.capture\[5\]$_DFF_PN0_}]
+lassign [$capture getLocation] x y
+$capture setLocation [expr {$x + 200000}] $y
+puts "moved [$capture getName] by 200 um"
+
 write_db $::env(DAMAGED_ODB)
