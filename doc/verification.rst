@@ -92,48 +92,117 @@ at a pass start, so no check at the ports can tell the two apart.
 Final drop
 ----------
 
-Automatic slip is not built in this revision, and neither is its testbench.
-The final drop's testbench is planned as the same bench with a model that
-slips as the specification's section on automatic slip requires. The nine
-runs above are repeated on the final drop with SLIP_EN low and must pass
-unchanged. The slip runs below are added.
+The final drop is checked by the same testbench and model with automatic
+slip added. Both come as patches in ``eco/slip``, which ``make slip-src``
+applies to a copy in ``build/slip/src`` before the model writes the cases
+again. With slip off the patched model writes the base cases byte for byte.
+The plusarg ``+drop=slip`` tells the testbench that it faces
+``echinacea_slip``, where CONTROL holds SLIP_EN, SLIPMASK is mapped and
+SLIPCOUNT is a ``clk`` register with wait states and an ERROR response in
+a sample-domain reset. The slip runs set it themselves.
+
+The nine base runs are repeated on the final drop with SLIP_EN low. Three of
+them change with the register map. ``lanes`` replays ``lanes_slip``, the same
+case from the final drop's model, because the case writes SLIP_EN and reads
+CONTROL back. ``ahb`` reads SLIP_EN and SLIPMASK after a write, holds a
+SLIPMASK write while a commit is busy and expects wait states on SLIPCOUNT.
+``reset_sample`` adds a SLIPCOUNT read that must end in ERROR during the
+reset. The seven slip runs that were planned are folded into three, so that
+the bench keeps to twelve runs.
 
 ================== ============================================================ ==============
 run                content                                                      findings
 ================== ============================================================ ==============
-``slip_move``      a slip up and a slip down in mid-stream with adaptation on   R15, R24, R26
-                   and three updates in the sign queue, every output and weight
-                   in the passes around each slip, the sample that never stands
-                   in T0 and the one that stands there twice
-``slip_measure``   largest tap energy of 31 and 32, E_out of E_in + 16 and      R20, R21
-                   E_in + 17, e_0 equal to e_3, the weights of R20 and R21, one
-                   response at carrier phases of 0 and 45 degrees
-``slip_range``     slips at delay 0 and 511 and at NET of -8 and 8, each        R20, R27
-                   refused with LIMIT set, and a refusal at the pass start of a
-                   commit that sets the delay
-``slip_holdoff``   two slips in a row, with the second call due 63 and 64       R20
-                   passes after the first, and after a commit that sets the
-                   delay
-``slip_commit``    a slip in the same pass as a commit and as a weight read,    R22, R25
-                   commits during a pending slip that write DELAY, disable the
-                   lane or clear ADAPT_EN, SLIP_EN or SLIPMASK bit a, a DELAY
-                   write with INTEGER unchanged, the software sequence for a
-                   new delay
-``slip_reset``     ``rst_n`` alone with a slip pending and at its pass start,   R27
-                   ``hresetn`` alone during a slip and during a SLIPCOUNT read,
-                   accesses in the first cycle after each
-``slip_workload``  twelve adapting lanes at the full rate with slip on, whose   R15
-                   input delays drift by several samples, then every weight and
-                   SLIPCOUNT
+``slip_workload``  twelve adapting lanes at the full rate with slip on. Lane 0  R15, R20, R24,
+                   slips up eight times and is refused at a NET of 8, lane 1    R26, R27
+                   is refused at delay 511 after a slip up, lane 2 slips down
+                   and back up with its second call held off until 64 passes
+                   after the first, lane 3 is refused at delay 0. Every slip
+                   comes with three updates in the sign queue and dense
+                   samples in the tap line. ``hresetn`` pulses while slips are
+                   pending, and drops two SLIPCOUNT reads 2 and 6 ``hclk``
+                   cycles into their data phase, each followed by a read in
+                   the first ``hclk`` cycle after the release. Every
+                   SLIPCOUNT, the weights of lanes 0 to 4 and STATUS are read
+                   at the end.
+``slip_measure``   frozen weights at a largest tap energy of 29 and 32, an      R20, R21, R26
+                   outer energy of the inner plus 16 and plus 17, equal outer
+                   taps, and the two responses of R21 at 0 and 45 degrees.
+                   Calls at delay 0 are refused, so LIMIT shows each call. The
+                   hold-off is read at the 63rd and 64th pass after a call and
+                   after a DELAY write with INTEGER unchanged. A slip down
+                   from delay 1 with the moved weights read back, and
+                   ``rst_n`` in the cycle before the pass start of a slip.
+``slip_commit``    a slip pending when a commit writes DELAY with INTEGER       R22, R25, R27
+                   unchanged, clears ADAPT_EN, SLIP_EN or SLIPMASK bit 0, or
+                   disables the lane. Commits at the pass start of a refused
+                   slip and of slips made with a new output shift, a DELAY
+                   write and a reload, with the weights read in the pass of
+                   the slip. The software sequence for a new delay, and
+                   ``rst_n`` with a slip pending.
 ================== ============================================================ ==============
 
-The checks above apply in every run of the final drop. The I/O latency of 18
-cycles is checked at every output, counted from the delay in force, and the
-loop latency of three passes through every weight read, which the model
-gives only when each error reaches its weights at the start of the third
-pass after it. Every slip run reads SLIPCOUNT after each slip and refusal
-and compares NET, COUNT and LIMIT with the model. ``slip_workload`` prints
-``FIGURE sample_cycles`` as the base workload does.
+Of the runs in the earlier plan, ``slip_move`` and ``slip_holdoff`` went
+into ``slip_workload`` and ``slip_measure``, ``slip_range`` into
+``slip_workload`` and ``slip_commit``, and ``slip_reset`` into all three.
+
+The checks above apply in every run. The I/O latency of 18 cycles is checked
+at every output, whose value is that of the model for the delay in force,
+so the sample that a slip down skips in T0 and the one that a slip up holds
+there twice are seen in the output of pass m + 3. The loop latency of three
+passes is checked through the weights read back, which match the model only
+when each error reaches its weights at the start of the third pass after it.
+Each slip run reads SLIPCOUNT after its slips and refusals and compares NET,
+COUNT and LIMIT with the model. After a read dropped by ``hresetn`` the next
+read may find COUNT and LIMIT cleared, because the interface leaves open
+whether the dropped request reached ``clk``. ``slip_workload`` prints
+``FIGURE sample_cycles``.
+
+The slip cases need weights of chosen energies. Lanes 4 to 11 take one
+full-scale sample and hold their tap 1 at the weight limit, so the sign of
+that sample sets the error sign of the other lanes one pass later, and the
+generator picks it to steer their weights at mu = 0. With the samples
+stopped, every update is zero and the weights hold still while the lane is
+measured. The largest tap energy just below FLOOR is 29, because 30 and 31
+are not sums of two squares.
+
+A commit in the stream (``K`` in a case) is written between a pass start and
+the next frame, which follows within 16 cycles of the last one. The copy is
+then made at that frame's pass start, because the interface allows no other
+copy point there.
+
+The twelve runs of the final drop are these ``plusargs``:
+
+================================================ ===================================
+plusargs                                         run
+================================================ ===================================
+``+test=workload +drop=slip``                    base, slip off
+``+test=latency +drop=slip``                     base, slip off
+``+test=loop +drop=slip``                        base, slip off
+``+test=lanes +case=lanes_slip +drop=slip``      base, SLIP_EN read back
+``+test=dither +drop=slip``                      base, slip off
+``+test=ahb +drop=slip``                         base, final drop's register map
+``+test=reload +drop=slip``                      base, slip off
+``+test=reset_sample +case=reset +drop=slip``    base, SLIPCOUNT refused in reset
+``+test=reset_fabric +case=fabric +drop=slip``   base, slip off
+``+test=slip_workload``                          slip
+``+test=slip_measure``                           slip
+``+test=slip_commit``                            slip
+================================================ ===================================
+
+On the base RTL the patched testbench passes the nine base runs with their
+base ``plusargs``, with the same output as before. The three slip runs fail
+there. ``slip_workload`` fails on the output of the pass at which its first
+slip is made, and ``slip_measure`` and ``slip_commit`` on the first SLIPCOUNT
+read, which the base answers at once. The final drop's runs have not been
+through sign-off, and their coverage and mutants are not run.
+
+What the slip runs leave out: the window is reached at a NET of 8 only, not
+of -8. The refusal at delay 511 follows a slip up to it, and the refusal at
+delay 0 is a slip down from a programmed delay of 0. ``rst_n`` falls with a
+slip pending and just before its pass start, but not just after it. Every
+slip run adapts at mu = 0, so the dither is not seen with a slip, and only
+six MAC units are simulated.
 
 Coverage
 --------
