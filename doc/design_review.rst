@@ -67,7 +67,7 @@ Second review
 no.   severity failing case                                 fix                                          covered by
 ===== ======== ============================================ ============================================ ==============================
 R15   high     A slip moves the read pointer but the tap    On a slip up the tap line holds for that     final drop's bench
-               line shifts as usual, so a slip up repeats   pass; on a slip down it shifts by two with   ``slip_move`` (not built yet)
+               line shifts as usual, so a slip up repeats   pass; on a slip down it shifts by two with   ``slip_workload``
                a sample and a slip down skips one, and      an extra read in a spare slot. Later
                errors in flight update shifted weights      updates then pair correctly.
                from misaligned taps.
@@ -103,32 +103,59 @@ no.   severity failing case                                 fix                 
 ===== ======== ============================================ ============================================ ==============================
 R20   high     Weights (200, 100, -60, 30) round to (1, 0,  A call needs a largest tap energy of at      final drop's bench
                0, 0) and call a slip down.                  least FLOOR (32) and E_out above E_in +      ``slip_measure`` and
-                                                            MARGIN (16). A slip that would take NET      ``slip_range`` (not built yet)
+                                                            MARGIN (16). A slip that would take NET      ``slip_workload``
                                                             beyond 8 is refused with LIMIT set.
 R21   medium   Magnitude sums call a slip on w0 = (100,     Tap energy is q_I^2 + q_Q^2 with q =         final drop's bench
-               100), w1 = (180, 0), but not after a 45      abs(w10) >> 4, from two 6 x 6 squarers a MAC ``slip_measure`` (not built
+               100), w1 = (180, 0), but not after a 45      abs(w10) >> 4, from two 6 x 6 squarers a MAC ``slip_measure``
                degree turn.                                 unit. A tie at the margin or between e_0 and yet)
                                                             e_3 calls for nothing.
 R22   medium   INTEGER + NET can land after a pending slip, A commit that clears ADAPT_EN, SLIP_EN or    final drop's bench
-               and NET clears only with a new INTEGER.      SLIPMASK bit a cancels a pending slip. Every ``slip_commit`` (not built
+               and NET clears only with a new INTEGER.      SLIPMASK bit a cancels a pending slip. Every ``slip_commit``
                                                             DELAYa write sets the delay at the next      yet)
                                                             commit and clears NET. The interface gives
                                                             the software sequence.
 R23   medium   An estimate of 55.07 % against 56 %, while   Now about 55.2 % with the squarers, stated   first synthesis of the final
                the unit estimates ran 40 to 60 % low.       as an estimate for the first synthesis of    drop and the own utilization
-                                                            the drop to check. If it is over, the        check in CI (not run yet)
+                                                            the drop to check. If it is over, the        check (not run yet)
                                                             measure is first cut to one unit that serves
                                                             the MAC groups in turn.
 R24   low      The weight move adds a 3:1 select after the  Only the moved weights are specified. Each   final drop's bench
-               update's carry select and saturation.        slot's operand, sample and sign may be       ``slip_move`` (not built yet)
+               update's carry select and saturation.        slot's operand, sample and sign may be       ``slip_workload``
                                                             steered from its neighbour a cycle early.    and the drop's routed timing
 R25   low      The interface says a lane slips only while   A lane is measured only while its enables    final drop's bench
-               enabled, but a pending slip is still made.   are set, and a commit that clears one        ``slip_commit`` (not built
+               enabled, but a pending slip is still made.   are set, and a commit that clears one        ``slip_commit``
                                                             cancels a pending slip.                      yet)
 R26   low      A slip down from D = 10 at pass 100 skips    The I/O latency is stated through T0 with    final drop's bench
-               sample 93 in T0, and a slip up holds 92      these two exceptions, and the 18 cycles      ``slip_move`` (not built yet)
+               sample 93 in T0, and a slip up holds 92      these two exceptions, and the 18 cycles      ``slip_workload``
                there twice.                                 count from INTEGER plus NET.
 R27   low      LIMIT at a refusal that meets a              The slip is refused first and LIMIT is set,  final drop's bench
-               delay-setting copy is not given. A dropped   then the copy applies. Each slip is counted  ``slip_range`` and
-               read can lose COUNT.                         in at most one read.                         ``slip_reset`` (not built yet)
+               delay-setting copy is not given. A dropped   then the copy applies. Each slip is counted  ``slip_workload`` and
+               read can lose COUNT.                         in at most one read.                         ``slip_commit``
+===== ======== ============================================ ============================================ ==============================
+
+Review of the registered frame start
+------------------------------------
+
+The weight banks' frame start became a register loaded from the
+``ant_valid`` ports a cycle ahead (specification, sections Frames and passes
+and RTL freeze). That change was reviewed in the same way.
+
+===== ======== ============================================ ============================================ ==============================
+no.   severity failing case                                 fix                                          covered by
+===== ======== ============================================ ============================================ ==============================
+R28   medium   A fabric reset clears BUSY while the clk     None yet. The fault is older than the        open, listed in the README
+               side still holds a commit request. A bank    registered frame start, which adds one more
+               write after the release lands in that copy,  way for it to show. The proposed fix drops
+               and a LANE_EN write inside the copy edge's   a pending copy on the clk side as soon as
+               setup window can be taken by the enable      the fabric reset state arrives there.
+               register and not by a bank's frame-start
+               register.
+R29   low      A frame-start register behind the weight     Each register is on the ungated ``clk``      bench, all runs (assertion in
+               bank's clock gate would miss the frame,      branch, which the specification now states.  ``echinacea``)
+               because the gate is closed at edge 0.
+R30   low      The port-to-register route was given as 1.5  The specification gives about 2.5 mm and     sign-off timing of the base
+               mm; ports of channel C reach a register at   relies on the timing checks for the 4.03 ns
+               channel A's latitude over about 2.5 mm.      budget.
+R31   low      Two sentences still said that every antenna  Both now state the exception.                none (text)
+               input is registered at the pin.
 ===== ======== ============================================ ============================================ ==============================

@@ -37,7 +37,9 @@ port                     dir   width  clock   function
 ======================== ===== ====== ======= ==================================================
 
 Samples are 8-bit two's complement. Every antenna input is registered at the
-pin, and every output comes from a register. All outputs are 0 after reset.
+pin, and every output comes from a register. ``ant_valid`` also feeds the
+frame-start decision ahead of a register in each weight bank, within the same
+input budget. All outputs are 0 after reset.
 
 Antenna streams
 ---------------

@@ -95,7 +95,8 @@ again before its RTL.
 Frames and passes
 -----------------
 
-Every input is registered at the pin. In each ``clk`` cycle the registered
+Every input is registered at the pin, and ``ant_valid`` also feeds each
+weight bank's frame-start register (below). In each ``clk`` cycle the registered
 valid bits of the enabled lanes are examined:
 
 * If any enabled lane's valid is high and no frame has started in the last
@@ -110,6 +111,31 @@ Valid bits of disabled lanes are ignored. In a frame, each enabled lane
 writes its sample into its ring. An enabled lane whose valid is low writes
 a zero sample instead and sets its sticky lane-miss bit. A disabled lane
 writes nothing.
+
+Each weight bank holds its own copy of the frame start in a register
+(``cmb_frame_detect``), because neither the decode above nor one register
+can reach all twelve form stages in the cycle. The copy selects the bank's
+form phase and gives the lane its commit strobe. It is loaded at the edge
+that registers the valid bits, from the same decision made a cycle early:
+
+* the ``ant_valid`` ports, masked by the lane enables that will be in force
+  after that edge, including the result of a configuration copy on it, and
+* no frame start in the current cycle, with the spacing counter at 1 or 0.
+
+The lane enables are taken as a pending copy would leave them, whether or
+not a frame start withholds it. A frame start also keeps the next cycle from
+starting a frame, so the decision does not depend on it. Both the copies and
+the pin registers are cleared by the sample-domain reset, so a copy equals
+the decoded frame start in every cycle after reset. After a scan load in
+shift mode they agree again only after a reset.
+
+This makes ``ant_valid`` an exception to the pin registers, as the AHB-Lite
+slave's address phase is, because it also feeds logic ahead of a register.
+From the port to the twelve copies, which are placed next to their banks up
+to about 1.5 mm from the west edge over routes of up to about 2.5 mm, the
+path has 7.142 - 2.9 - 0.21 = 4.03 ns within the specification's input
+budget. The registers are on the ungated ``clk`` branch, because the weight
+bank's gate is closed at the edge that loads them.
 
 Each frame m starts one pass m. A pass reads one sample from every enabled
 ring, shifts it into the lane's tap line, commits one weight update, runs the
@@ -256,7 +282,8 @@ Pipeline
 --------
 
 Edges are counted from edge 0, at which the frame's inputs are registered.
-The frame-start decision is made in the cycle after edge 0.
+The frame-start decision is made in the cycle after edge 0, and each weight
+bank's copy of it is registered at edge 0 from the ports.
 
 ====== ==================================================================
 edge   step
@@ -432,7 +459,8 @@ Synthesis has since mapped the input cones of the weight accumulators and
 of the weight banks' form stage in ABC runs of their own, for the fewest
 levels, and the RTL has gained the register copies of each SRAM channel and
 a frame-start decode in each weight bank. That gives 51.2 % in the same
-outline (runs ``dup7`` and ``dup8``).
+outline (runs ``dup7`` and ``dup8``). Each bank's decode has since become a
+register loaded a cycle early, which leaves the figure at 51.2 %.
 
 The SRAMs fill the west end as two columns of six, flush with the west,
 north and south core edges, with 10 um between the columns and between
@@ -733,7 +761,7 @@ module                       function
 ``cmb_reset_sync``           reset synchronizer with test bypass
 ``cmb_clock_gate``           wrapper of ``sg13g2_slgcp_1``
 ``cmb_duplicate``            register copy that synthesis keeps apart
-``cmb_frame_detect``         frame-start decode of one weight bank
+``cmb_frame_detect``         frame-start register of one weight bank
 ============================ =============================================
 
 RTL freeze
@@ -752,4 +780,11 @@ bank's kept carry selects. Placement of that netlist then called for a
 frame-start decode in each weight bank and for the register port's delay
 read to take the write data after the register select, which ``5c2590b``
 adds, again in the same outline (see the run record of the register
-copies).
+copies). The routed sign-off of run ``h1`` then failed setup by -0.334 ns on
+27 endpoints, all from the antenna valid pin registers through each weight
+bank's frame-start decode into its form stage, where the decode, about
+1.4 mm of wire and two adds shared one cycle. Commit ``8b6e017`` replaces each
+bank's decode with a register loaded a cycle early from the ``ant_valid``
+ports, so the form stage starts from a register next to it, and takes each
+lane's commit strobe from the same register. The latencies are unchanged,
+and the change stays in the same outline.

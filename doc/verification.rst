@@ -26,6 +26,9 @@ Every run applies the following checks from power-up to the end:
   slave, and every transfer completes within a stated number of cycles.
 * Register reads return the value that the bench's own copy of the bank, or
   the model, gives. Weight and STATUS reads are compared with the model.
+* Each weight bank's frame-start register must equal the frame start decoded
+  from the pin registers in the middle of every ``clk`` cycle after the
+  sample-domain reset (see the next section).
 * A watchdog ends a run that makes no progress for 200 us or runs past 20 ms.
 
 A run passes when its last line is ``BENCH PASS``. The workload run prints
@@ -45,7 +48,8 @@ run              case        content                                            
                              an impulse that moves one weight, both weight limits
 ``lanes``        lanes       enable and disable, enable at d = 511, a delay raised  R4, R8, R9
                              from 10 to 400, lane miss, overrun, seed loads, a
-                             fraction change against a reload
+                             fraction change against a reload; directed: lanes
+                             enabled by an idle copy under held valids
 ``dither``       dither      mu = 9, 12 and 15 over 2,100 passes of uncorrelated   R16
                              error signs
 ``ahb``          (directed)  INFO, read after write, ERROR for each bad size and   R1, R10
@@ -65,7 +69,9 @@ run              case        content                                            
 ``reload``       (directed)  a reload of an adapting lane (new fraction and mu),   R8, R9
                              committed while idle, with the stream resumed at 24
                              offsets around the copy; outputs and weights must
-                             match one copy point that the interface allows
+                             match one copy point that the interface allows;
+                             overruns between adapting frames, and mu alone at
+                             the offset where a frame start withholds the copy
 ================ =========== ===================================================== ==============
 
 The ``ahb`` run also reads every unmapped address one bit away from STATUS
@@ -81,9 +87,22 @@ sweep must span a pass-start copy and an idle copy, or the run fails. It was
 seen to fail on a weight bank whose registered weight operand misses the
 seed on the edge of an idle copy.
 
+The directed part of ``lanes`` holds the valids of lanes 0, 1 and 8 high in
+every cycle while an idle copy enables lanes 0 and 8, so the copy's lane
+enables must already count for the frame that starts on the next edge. The
+testbench cannot place that edge, so it collects the outputs of this part
+and requires them 8 cycles apart, zero for the first three frames and the
+seeded value after them, with the last within 8 cycles of the last valid
+plus 18, and an overrun count equal to the valids after the first frame
+less the frames.
+
 The testbench and the cases are written from the specification and the
 interface description. The mutants check of the sign-off command runs the
-same nine runs against injected faults. One mutant survives: ``idle_reg``
+same nine runs against injected faults. The frame-start assertion is left
+out of those runs, so the ``reload`` run adds overruns between its adapting
+frames and a copy of mu alone. These catch a frame-start decision that
+ignores the spacing counter and a lane commit strobe that ignores the
+bank's frame-start register. One mutant survives: ``idle_reg``
 in ``cmb_sched`` stuck at 1, which only lets a ``clk``-register read be
 copied as soon as its request arrives rather than after the next pass start.
 The interface gives only upper limits on read time, and a weight changes only
@@ -204,11 +223,44 @@ slip pending and just before its pass start, but not just after it. Every
 slip run adapts at mu = 0, so the dither is not seen with a slip, and only
 six MAC units are simulated.
 
+Frame-start registers
+---------------------
+
+Each weight bank's form stage and its lane's commit strobe run from a
+register that is loaded a cycle early from the ``ant_valid`` ports (see the
+specification's section on frames and passes). An assertion in the lane
+loop of ``rtl/echinacea.v`` compares every copy with the frame start decoded
+from the pin registers at each falling ``clk`` edge while the sample domain
+is out of reset, and a mismatch ends the run with an error that names the
+lane. It stands in the RTL rather than in the testbench, because the
+sign-off command's design check refuses a testbench that reaches inside the
+design. Synthesis skips it between ``translate_off`` and ``translate_on``,
+and the mutants and netlist runs leave it out.
+
+Two damaged copies of the RTL were built outside the repository and run
+through all nine runs:
+
+========================================= =================================
+damage                                    runs that fail on the assertion
+========================================= =================================
+lane enables of the current cycle in      ``lanes`` (lane 0, register 0,
+place of those after the edge             decode 1)
+spacing counter dropped from the          ``lanes``, ``ahb``, ``reload``,
+decision                                  ``reset_sample``, ``reset_fabric``
+                                          (lane 0, register 1, decode 0)
+========================================= =================================
+
+The other runs pass on both copies. With the assertion removed, a copy whose
+decision ignores the spacing counter except in the cycle of a frame start
+still fails ``reload`` on an output, and so does one in which lane 2's
+commit strobe ignores its frame-start register.
+
 Coverage
 --------
 
 ``signoff run --only coverage`` reaches 100% of the RTL's lines and branches
-over the nine runs, with no exclusion, on the frozen RTL. It runs in CI.
+over the nine runs, with no exclusion, on the frozen RTL and again with the
+frame-start registers (446 lines and 265 branches). It runs in CI.
 
 Own checks
 ----------

@@ -162,6 +162,9 @@ module echinacea_tb;
 
   // a free entry checks only the timing and keeps the value for a later verdict
   expect_t expected[$];
+  // outputs of a part whose frame edges the testbench cannot place, judged by the part itself
+  bit outputs_open = 1'b0;
+  expect_t open_outputs[$];
   logic [15:0] seen_i[$];
   logic [15:0] seen_q[$];
   logic [15:0] held_i = '0;
@@ -210,6 +213,9 @@ module echinacea_tb;
         note_spacing(clk_edge);
         outputs_checked++;
         void'(expected.pop_front());
+      end else if (outputs_open && comb_valid === 1'b1) begin
+        open_outputs.push_back('{clk_edge, comb_i, comb_q, where, 1'b1});
+        outputs_checked++;
       end else begin
         if (comb_valid !== 1'b0)
           fail($sformatf("%s: clk edge %0d comb_valid high with no frame due (next due at edge %0d)",
@@ -1352,6 +1358,90 @@ module echinacea_tb;
     ant_idle(DRAIN);
   endtask
 
+  // Lanes 0 and 8 are enabled by an idle copy while their valids, and that of
+  // the disabled lane 1, are held high in every cycle. The first frame must
+  // start on the edge after the copy, which the testbench cannot place, so the
+  // outputs are collected and judged by their spacing, their values and the
+  // overrun count.
+  localparam logic [11:0] HELD_LANES = 12'h101;
+  localparam logic [11:0] HELD_VALID = 12'h103;
+  localparam int HELD_CYCLES = 160;
+  localparam int HELD_SHIFT = 4;
+  longint held_last_edge = 0;
+
+  function automatic logic [95:0] held_sample(input int value);
+    logic [95:0] word = '0;
+    for (int a = 0; a < LANES; a++)
+      word[8 * a +: 8] = 8'(value + 3 * a);
+    return word;
+  endfunction
+
+  task automatic held_valid();
+    repeat (HELD_CYCLES)
+      ant_cycle(HELD_VALID, held_sample(5), held_sample(-9));
+    held_last_edge = clk_edge + 1;
+    ant_idle(1);
+  endtask
+
+  task automatic enable_under_valid();
+    longint commit_edge;
+    longint first_frame;
+    longint sum_i = 0;
+    longint sum_q = 0;
+    logic [15:0] late_i;
+    logic [15:0] late_q;
+    int frames;
+    fresh_config(12'h000, HELD_SHIFT);
+    where = "lanes: lanes enabled by an idle copy under held valids";
+    ahb_write(A_CONTROL, {20'h0, HELD_LANES});
+    open_outputs = {};
+    outputs_open = 1'b1;
+    commit_edge = clk_edge;
+    run_beside(JOB_HELD_VALID);
+    commit_wait(STOPPED_LIMIT);
+    wait_beside();
+    ant_idle(DRAIN);
+    outputs_open = 1'b0;
+    own_apply();
+
+    // seed (0, 65536, 0, 0) passes the sample of the frame before, once three frames are written
+    for (int a = 0; a < LANES; a++) begin
+      if (HELD_LANES[a]) begin
+        sum_i += 256 * (5 + 3 * a);
+        sum_q += 256 * (-9 + 3 * a);
+      end
+    end
+    late_i = out_word(sum_i, HELD_SHIFT);
+    late_q = out_word(sum_q, HELD_SHIFT);
+    frames = open_outputs.size();
+    if (frames < 6)
+      fail($sformatf("%s: %0d outputs from the held valids, expected at least 6", where, frames));
+    first_frame = open_outputs[0].edge_no - LATENCY;
+    if (first_frame <= commit_edge)
+      fail($sformatf("%s: first frame at clk edge %0d, before the commit at edge %0d", where, first_frame, commit_edge));
+    if (open_outputs[frames - 1].edge_no - LATENCY > held_last_edge || open_outputs[frames - 1].edge_no - LATENCY <= held_last_edge - N)
+      fail($sformatf("%s: last output at clk edge %0d, held valids ended at edge %0d", where, open_outputs[frames - 1].edge_no, held_last_edge));
+    foreach (open_outputs[k]) begin
+      if (k > 0 && open_outputs[k].edge_no - open_outputs[k - 1].edge_no != N)
+        fail($sformatf("%s: outputs at clk edges %0d and %0d, expected %0d apart",
+                       where, open_outputs[k - 1].edge_no, open_outputs[k].edge_no, N));
+      if (k < 3 && (open_outputs[k].i !== 16'h0 || open_outputs[k].q !== 16'h0))
+        fail($sformatf("%s: output %0d at clk edge %0d expected 0/0 while the lanes fill, got %h/%h",
+                       where, k, open_outputs[k].edge_no, open_outputs[k].i, open_outputs[k].q));
+      if (k >= 3 && (open_outputs[k].i !== late_i || open_outputs[k].q !== late_q))
+        fail($sformatf("%s: output %0d at clk edge %0d expected %h/%h, got %h/%h",
+                       where, k, open_outputs[k].edge_no, late_i, late_q, open_outputs[k].i, open_outputs[k].q));
+    end
+
+    // every held valid after the first frame is a frame or an overrun
+    own_overrun = int'(held_last_edge - first_frame + 1) - frames;
+    own_miss = '0;
+    status_check(STOPPED_LIMIT);
+    ahb_write(A_CONTROL, 32'h0);
+    commit_wait(STOPPED_LIMIT);
+    own_apply();
+  endtask
+
   task automatic stream_into_sample_reset(input logic [11:0] address);
     run_beside(JOB_STREAM_UNTIL_RESET);
     read_into_reset(address);
@@ -1543,7 +1633,7 @@ module echinacea_tb;
 
   // reload of an adapting lane around an idle copy
 
-  localparam int SWEEP_LANE = 5;
+  localparam int SWEEP_LANE = 2;
   localparam int SWEEP_DELAY = 2;
   localparam int SWEEP_GAIN = 200;
   localparam int SWEEP_SHIFT = 2;
@@ -1582,9 +1672,11 @@ module echinacea_tb;
   endfunction
 
   // one pass of the lane, with count samples written since its enable before the frame
-  function automatic void sweep_pass(inout lane_state_t state, input longint count, input bit reseed,
+  // A copy without the reload bit takes the new mu after the update of its pass start.
+  function automatic void sweep_pass(inout lane_state_t state, input longint count, input bit copy,
                                      input int fraction, input int mu,
-                                     output logic [15:0] out_i, output logic [15:0] out_q);
+                                     output logic [15:0] out_i, output logic [15:0] out_q,
+                                     input bit reload = 1'b1);
     int head_i = state.sign_i[0];
     int head_q = state.sign_q[0];
     int dither = int'(state.lfsr) & ((1 << state.mu) - 1);
@@ -1592,9 +1684,8 @@ module echinacea_tb;
     longint sum_q = 0;
 
     // update, or the seed in its place
-    if (reseed) begin
+    if (copy && reload) begin
       seed_state(state, fraction);
-      state.mu = mu;
     end else if (count >= SWEEP_DELAY + 6) begin
       for (int j = 0; j < 4; j++) begin
         int slot = int'((count - 3 - j - SWEEP_DELAY) % HISTORY);
@@ -1604,6 +1695,8 @@ module echinacea_tb;
         state.weight_q[j] = limit(state.weight_q[j] + ((step_q + dither) >>> state.mu), -131072, 130943);
       end
     end
+    if (copy)
+      state.mu = mu;
     state.lfsr = {state.lfsr[14:0], state.lfsr[15] ^ state.lfsr[13] ^ state.lfsr[12] ^ state.lfsr[10]};
 
     // filter
@@ -1629,7 +1722,9 @@ module echinacea_tb;
   endfunction
 
   // a free frame's output is kept for the trial's verdict
-  task automatic sweep_frame(input bit free);
+  // An overrun, when asked for, comes that many cycles after the frame. It
+  // must change nothing, neither the output nor the update.
+  task automatic sweep_frame(input bit free, input int overrun_at = 0);
     logic [95:0] i = '0;
     logic [95:0] q = '0;
     int slot = int'(sweep_count % HISTORY);
@@ -1649,7 +1744,13 @@ module echinacea_tb;
     expected.push_back('{registered + LATENCY, out_i, out_q, where, free});
     sweep_count++;
     last_progress = $realtime;
-    ant_idle(N - 1);
+    if (overrun_at > 0) begin
+      ant_idle(overrun_at - 1);
+      ant_cycle(12'(1 << SWEEP_LANE), {96{1'b1}}, {96{1'b1}});
+      ant_idle(N - 1 - overrun_at);
+    end else begin
+      ant_idle(N - 1);
+    end
   endtask
 
   task automatic sweep_resume();
@@ -1684,7 +1785,7 @@ module echinacea_tb;
   // Outcome 0 to SWEEP_FRAMES - 1 is a copy at that frame's pass start, and
   // SWEEP_FRAMES a copy while idle before the first frame. A pass start only
   // counts when it lies between the commit and the end of BUSY.
-  task automatic sweep_trial(input int offset, input int fraction, input int mu, output int outcome);
+  task automatic sweep_trial(input int offset, input int fraction, input int mu, input bit reload, output int outcome);
     lane_state_t start = sweep_state;
     lane_state_t trial;
     lane_state_t idle_copy;
@@ -1702,7 +1803,7 @@ module echinacea_tb;
     where = $sformatf("reload: stream resumed %0d clk edges into the commit", offset);
     prog = {ahb_wr(A_DELAY + 12'(4 * SWEEP_LANE), {12'h0, 4'(fraction), 7'h0, 9'(SWEEP_DELAY)}),
             ahb_wr(A_PARAM, {4'h0, 4'(SWEEP_SHIFT), 4'h0, 12'(SWEEP_GAIN), 4'h0, 4'(mu)}),
-            ahb_wr(A_RELOAD, 32'(1 << SWEEP_LANE))};
+            ahb_wr(A_RELOAD, reload ? 32'(1 << SWEEP_LANE) : 32'h0)};
     run_prog();
     ant_idle(DRAIN);
 
@@ -1740,12 +1841,13 @@ module echinacea_tb;
       end
       trial = start;
       if (order == SWEEP_FRAMES) begin
-        seed_state(trial, fraction);
+        if (reload)
+          seed_state(trial, fraction);
         trial.mu = mu;
       end
       match = 1'b1;
       for (int k = 0; k < SWEEP_FRAMES; k++) begin
-        sweep_pass(trial, first_count + k, order == k, fraction, mu, out_i, out_q);
+        sweep_pass(trial, first_count + k, order == k, fraction, mu, out_i, out_q, reload);
         if (out_i !== seen_i[k] || out_q !== seen_q[k])
           match = 1'b0;
       end
@@ -1767,6 +1869,7 @@ module echinacea_tb;
   task automatic reload_sweep();
     int outcomes [SWEEP_OFFSETS];
     int first_idle = -1;
+    int outcome;
 
     where = "reload: adapting lane";
     sweep_state = '{default: 0};
@@ -1778,12 +1881,12 @@ module echinacea_tb;
     commit_wait(STOPPED_LIMIT);
     seed_state(sweep_state, 9);
     sweep_state.mu = 3;
-    repeat (24)
-      sweep_frame(1'b0);
+    for (int k = 0; k < 24; k++)
+      sweep_frame(1'b0, k < SWEEP_DELAY + 6 ? 0 : 2 + k % (N - 2));
     ant_idle(DRAIN);
 
     for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
-      sweep_trial(offset, (3 + 7 * offset) % 16, 2 + offset % 2, outcomes[offset]);
+      sweep_trial(offset, (3 + 7 * offset) % 16, 2 + offset % 2, 1'b1, outcomes[offset]);
       if (first_idle < 0 && outcomes[offset] == SWEEP_FRAMES)
         first_idle = offset;
     end
@@ -1796,6 +1899,16 @@ module echinacea_tb;
     else
       $display("reload: copy at a pass start for offsets 0 to %0d, while idle from %0d to %0d",
                first_idle - 1, first_idle, SWEEP_OFFSETS - 1);
+
+    // At the last offset with a pass-start copy, the first frame withholds
+    // the idle copy. A copy of mu alone must then still leave that pass
+    // start's update on the old mu.
+    if (first_idle > 0) begin
+      sweep_trial(first_idle - 1, 5, 6, 1'b0, outcome);
+      if (outcome != outcomes[first_idle - 1])
+        fail($sformatf("reload: mu alone at offset %0d: copy point %0d, with the reload bit %0d",
+                       first_idle - 1, outcome, outcomes[first_idle - 1]));
+    end
   endtask
 
   // second thread for the directed parts
@@ -1807,6 +1920,7 @@ module echinacea_tb;
   localparam int JOB_STREAM_UNTIL_RESET = 3;
   localparam int JOB_STREAM_60 = 4;
   localparam int JOB_SWEEP = 5;
+  localparam int JOB_HELD_VALID = 6;
   int beside_job = JOB_NONE;
 
   task automatic run_beside(input int job);
@@ -1826,6 +1940,7 @@ module echinacea_tb;
         JOB_STREAM_UNTIL_RESET: stream_while_running();
         JOB_STREAM_60: own_stream(60, N);
         JOB_SWEEP: sweep_resume();
+        JOB_HELD_VALID: held_valid();
         default: fail($sformatf("unknown background job %0d", beside_job));
       endcase
       beside_job = JOB_NONE;
@@ -1857,6 +1972,8 @@ module echinacea_tb;
         $display("%0d hresetn pulses during the stream", pulses_done);
       if (test == "latency")
         latency_impulses();
+      if (test == "lanes")
+        enable_under_valid();
       if (test == "reset_sample")
         reset_sample_directed();
       if (test == "reset_fabric")

@@ -1,8 +1,6 @@
-diff --git a/tb/echinacea_tb.sv b/tb/echinacea_tb.sv
-index ea819eb..16c97f5 100644
---- a/tb/echinacea_tb.sv
-+++ b/tb/echinacea_tb.sv
-@@ -17,6 +17,7 @@ module echinacea_tb;
+--- a/tb/echinacea_tb.sv	2026-12-22 21:37:19.972896632 +0000
++++ b/tb/echinacea_tb.sv	2026-12-22 21:37:19.975265544 +0000
+@@ -17,6 +17,7 @@
    localparam logic [11:0] A_COMMIT = 12'h008;
    localparam logic [11:0] A_INFO = 12'h00c;
    localparam logic [11:0] A_PARAM = 12'h010;
@@ -10,7 +8,7 @@ index ea819eb..16c97f5 100644
    localparam logic [11:0] A_DELAY = 12'h040;
    localparam logic [11:0] A_STATUS = 12'h080;
    localparam logic [11:0] A_SLIPCOUNT = 12'h0c0;
-@@ -25,6 +26,9 @@ module echinacea_tb;
+@@ -25,6 +26,9 @@
    localparam logic [31:0] INFO_VALUE = 32'h0000_0806;
    localparam logic [31:0] GARBAGE = 32'hffff_ffff;
  
@@ -20,7 +18,7 @@ index ea819eb..16c97f5 100644
    // ports
  
    logic clk = 1'b0;
-@@ -227,11 +231,13 @@ module echinacea_tb;
+@@ -233,11 +237,13 @@
  
    function automatic bit local_register(input logic [11:0] address);
      return address == A_CONTROL || address == A_RELOAD || address == A_COMMIT || address == A_INFO ||
@@ -36,7 +34,7 @@ index ea819eb..16c97f5 100644
    endfunction
  
    bit mon_judge = 1'b0;
-@@ -1003,6 +1009,10 @@ module echinacea_tb;
+@@ -1009,6 +1015,10 @@
      logic [15:0] out_q;
      logic [11:0] address;
      logic [31:0] data;
@@ -47,7 +45,7 @@ index ea819eb..16c97f5 100644
      byte command;
  
      fd = $fopen(path, "r");
-@@ -1021,7 +1031,8 @@ module echinacea_tb;
+@@ -1027,7 +1037,8 @@
        if (frame_pending && command != "O")
          fail($sformatf("%s: S line with F = 1 not followed by its O line", where));
  
@@ -57,7 +55,7 @@ index ea819eb..16c97f5 100644
          if (after_stream)
            ant_idle(DRAIN);
          after_stream = 1'b0;
-@@ -1075,7 +1086,37 @@ module echinacea_tb;
+@@ -1081,7 +1092,37 @@
            count = $sscanf(text, "R %h %h", address, data);
            if (count != 2 || text.len() != 14)
              malformed(text);
@@ -96,7 +94,7 @@ index ea819eb..16c97f5 100644
          end
          "E": begin
            count = $sscanf(text, "E %h", address);
-@@ -1122,6 +1163,7 @@ module echinacea_tb;
+@@ -1128,6 +1169,7 @@
        fail($sformatf("%s: X without Z", path));
      if (case_frames == 0)
        fail($sformatf("%s holds no frame", path));
@@ -104,7 +102,7 @@ index ea819eb..16c97f5 100644
      stream_phase = 1'b0;
      bus_phase();
      ant_idle(DRAIN);
-@@ -1162,7 +1204,7 @@ module echinacea_tb;
+@@ -1168,7 +1210,7 @@
  
      where = "ahb: INFO and read after write";
      prog = {ahb_rd(A_INFO, INFO_VALUE), ahb_rd(A_INFO, INFO_VALUE),
@@ -113,7 +111,7 @@ index ea819eb..16c97f5 100644
              ahb_wr(A_RELOAD, GARBAGE, 0, 0), ahb_rd(A_RELOAD, 32'h0000_0fff),
              ahb_wr(A_PARAM, GARBAGE, 0, 0), ahb_rd(A_PARAM, 32'h0f0f_ff0f),
              ahb_wr(A_INFO, GARBAGE), ahb_rd(A_INFO, INFO_VALUE),
-@@ -1171,6 +1213,12 @@ module echinacea_tb;
+@@ -1177,6 +1219,12 @@
        prog.push_back(ahb_wr(A_DELAY + 12'(4 * a), GARBAGE, 0, 0));
        prog.push_back(ahb_rd(A_DELAY + 12'(4 * a), 32'h000f_01ff));
      end
@@ -126,7 +124,7 @@ index ea819eb..16c97f5 100644
      run_prog();
      prog = {ahb_wr(A_CONTROL, 32'h0), ahb_wr(A_RELOAD, 32'h0), ahb_wr(A_PARAM, 32'h0300_0105)};
      for (int a = 0; a < LANES; a++)
-@@ -1204,11 +1252,13 @@ module echinacea_tb;
+@@ -1210,11 +1258,13 @@
      where = "ahb: unmapped and reserved addresses";
      prog = {};
      foreach (unmapped[k]) begin
@@ -141,7 +139,7 @@ index ea819eb..16c97f5 100644
      prog.push_back(ahb_rd(A_CONTROL, 32'h0));
      prog.push_back(ahb_rd(A_RELOAD, 32'h0));
      prog.push_back(ahb_rd(A_PARAM, 32'h0300_0105));
-@@ -1266,6 +1316,11 @@ module echinacea_tb;
+@@ -1272,6 +1322,11 @@
      prog = {ahb_wr(A_COMMIT, 32'h1), ahb_rd(A_COMMIT, 32'h1), ahb_rd(A_PARAM, 32'h0800_0000),
              ahb_wr(A_PARAM, 32'h0700_0000, 1), ahb_rd(A_COMMIT, 32'h0), ahb_rd(A_PARAM, 32'h0700_0000)};
      run_prog();
@@ -153,7 +151,7 @@ index ea819eb..16c97f5 100644
      own_apply();
      own_stream(20, N);
      ant_idle(DRAIN);
-@@ -1405,6 +1460,8 @@ module echinacea_tb;
+@@ -1495,6 +1550,8 @@
              ahb_wr(A_CONTROL, 32'h0000_0821, 0, 0), ahb_rd(A_PARAM, 32'h0700_0000),
              ahb_rd(A_CONTROL, 32'h0000_0821), ahb_err(1'b0, A_STATUS), ahb_err(1'b0, A_WEIGHT),
              ahb_wr(A_COMMIT, 32'h1, 0, 0), ahb_rd(A_COMMIT, 32'h2)};
@@ -162,7 +160,7 @@ index ea819eb..16c97f5 100644
      run_prog();
      commit_wait(STOPPED_LIMIT);
      for (int k = 0; k < 10; k++) begin
-@@ -1466,6 +1523,39 @@ module echinacea_tb;
+@@ -1556,6 +1613,39 @@
      pulse_fabric_reset();
    endtask
  
@@ -202,23 +200,23 @@ index ea819eb..16c97f5 100644
    task automatic reset_fabric_directed();
      where = "reset_fabric: two lanes streaming";
      plan_delay[1] = 4;
-@@ -1807,6 +1897,7 @@ module echinacea_tb;
-   localparam int JOB_STREAM_UNTIL_RESET = 3;
+@@ -1921,6 +2011,7 @@
    localparam int JOB_STREAM_60 = 4;
    localparam int JOB_SWEEP = 5;
-+  localparam int JOB_FABRIC_PULSE = 6;
+   localparam int JOB_HELD_VALID = 6;
++  localparam int JOB_FABRIC_PULSE = 7;
    int beside_job = JOB_NONE;
  
    task automatic run_beside(input int job);
-@@ -1826,6 +1917,7 @@ module echinacea_tb;
-         JOB_STREAM_UNTIL_RESET: stream_while_running();
+@@ -1941,6 +2032,7 @@
          JOB_STREAM_60: own_stream(60, N);
          JOB_SWEEP: sweep_resume();
+         JOB_HELD_VALID: held_valid();
 +        JOB_FABRIC_PULSE: background_fabric_pulse();
          default: fail($sformatf("unknown background job %0d", beside_job));
        endcase
        beside_job = JOB_NONE;
-@@ -1837,9 +1929,12 @@ module echinacea_tb;
+@@ -1952,9 +2044,12 @@
    initial begin
      string test = "workload";
      string case_name;
@@ -231,7 +229,7 @@ index ea819eb..16c97f5 100644
  
      reset_both();
  
-@@ -1871,7 +1966,9 @@ module echinacea_tb;
+@@ -1988,7 +2083,9 @@
      if (outputs_checked == 0)
        fail("no combined output was checked");
      $display("%0d combined outputs and %0d AHB transfers checked", outputs_checked, transfers_seen);
