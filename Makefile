@@ -289,3 +289,17 @@ slip-src:
 		patch -d $(SLIP_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; \
 	done
 	cd $(SLIP_SRC) && python3 model/make_cases.py > /dev/null
+
+# final drop: the same flow on the patched RTL in the base's outline, pins,
+# macros and grid, which the same floorplan script draws from the same
+# settings (its [frozen] table compares them with the base's floorplan)
+SLIP_OUT := build/echinacea_slip
+SLIP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/slip/design.json"))["files"]))')
+.PHONY: slip slip-check-floorplan
+slip: slip-src
+	$(MAKE) finish OUT=$(SLIP_OUT) RTL_FILES="$(SLIP_RTL)" UTILIZATION_CAP=56
+
+slip-check-floorplan:
+	CHECK_ODB=$(SLIP_OUT)/3_place.odb UTILIZATION_CAP=56 $(OPENROAD) scripts/check_floorplan.tcl > $(SLIP_OUT)/logs/check_floorplan.log 2>&1 \
+		|| { grep -v '^\[INFO' $(SLIP_OUT)/logs/check_floorplan.log; exit 1; }
+	@grep -v '^\[INFO' $(SLIP_OUT)/logs/check_floorplan.log

@@ -686,6 +686,14 @@ A slip that would take the delay in force below 0 or above 511, or S_a
 outside -WINDOW to WINDOW, is refused. At pass start m + 3 nothing moves,
 S_a and COUNT stay as they are, and the lane's LIMIT bit is set.
 
+Steering in the RTL
+~~~~~~~~~~~~~~~~~~~
+
+The final drop's RTL takes the steered form, moving each update unit's slot
+select by one slot for the pass start of the slip. An idle copy that cancels
+the slip on the edge before frame m + 3 starts withdraws the steering of the
+first form phase, whose operands are formed in that cycle.
+
 Events around a slip
 ~~~~~~~~~~~~~~~~~~~~
 

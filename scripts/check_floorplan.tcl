@@ -62,7 +62,13 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {abs($utilization - 51.0) > 0.5} {
+# The base starts at 51 %. The final drop adds its logic in the same outline
+# and is held to a cap of its own (UTILIZATION_CAP, 56 %).
+if {[info exists ::env(UTILIZATION_CAP)] && $::env(UTILIZATION_CAP) ne ""} {
+    if {$utilization > $::env(UTILIZATION_CAP)} {
+        fail [format "utilization %.2f %% is over the cap of %s %%" $utilization $::env(UTILIZATION_CAP)]
+    }
+} elseif {abs($utilization - 51.0) > 0.5} {
     fail [format "utilization %.2f %% is not 51 +-0.5 %%" $utilization]
 }
 

@@ -1,5 +1,5 @@
 --- a/tb/echinacea_tb.sv	2026-12-22 21:37:19.972896632 +0000
-+++ b/tb/echinacea_tb.sv	2026-12-22 21:37:19.975265544 +0000
++++ b/tb/echinacea_tb.sv	2026-12-22 22:06:03.458672489 +0000
 @@ -17,6 +17,7 @@
    localparam logic [11:0] A_COMMIT = 12'h008;
    localparam logic [11:0] A_INFO = 12'h00c;
@@ -34,6 +34,15 @@
    endfunction
  
    bit mon_judge = 1'b0;
+@@ -991,7 +997,7 @@
+   int case_frames = 0;
+ 
+   task automatic run_case(input string name);
+-    string path = {"tests/cases/", name, ".txt"};
++    string path = {"build/slip/src/tests/cases/", name, ".txt"};
+     string text;
+     int fd;
+     int line_no = 0;
 @@ -1009,6 +1015,10 @@
      logic [15:0] out_q;
      logic [11:0] address;
