@@ -136,14 +136,17 @@ run                content                                                      
                    slips up eight times and is refused at a NET of 8, lane 1    R26, R27
                    is refused at delay 511 after a slip up, lane 2 slips down
                    and back up with its second call held off until 64 passes
-                   after the first, lane 3 is refused at delay 0. Every slip
-                   comes with three updates in the sign queue and dense
-                   samples in the tap line. ``hresetn`` pulses while slips are
-                   pending, and drops two SLIPCOUNT reads 2 and 6 ``hclk``
-                   cycles into their data phase, each followed by a read in
-                   the first ``hclk`` cycle after the release. Every
-                   SLIPCOUNT, the weights of lanes 0 to 4 and STATUS are read
-                   at the end.
+                   after the first, lane 3 is refused at delay 0. Then lane 7
+                   slips up, lane 10 is refused at delay 511 after a slip up
+                   and lane 11 slips down twice, so that every MAC group
+                   measures calls. Lanes 4, 5, 6, 8 and 9 are the reference
+                   lanes here. Every slip comes with three updates in the
+                   sign queue and dense samples in the tap line. ``hresetn``
+                   pulses while slips are pending, and drops two SLIPCOUNT
+                   reads 2 and 6 ``hclk`` cycles into their data phase, each
+                   followed by a read in the first ``hclk`` cycle after the
+                   release. Every SLIPCOUNT, the weights of lanes 0 to 4, 7,
+                   10 and 11 and STATUS are read at the end.
 ``slip_measure``   frozen weights at a largest tap energy of 29 and 32, an      R20, R21, R26
                    outer energy of the inner plus 16 and plus 17, equal outer
                    taps, and the two responses of R21 at 0 and 45 degrees.
@@ -177,8 +180,9 @@ read may find COUNT and LIMIT cleared, because the interface leaves open
 whether the dropped request reached ``clk``. ``slip_workload`` prints
 ``FIGURE sample_cycles``.
 
-The slip cases need weights of chosen energies. Lanes 4 to 11 take one
-full-scale sample and hold their tap 1 at the weight limit, so the sign of
+The slip cases need weights of chosen energies. Reference lanes (4 to 11 in
+``slip_measure`` and ``slip_commit``, 4, 5, 6, 8 and 9 in ``slip_workload``,
+which steers lanes 7, 10 and 11 as well) take one full-scale sample and hold their tap 1 at the weight limit, so the sign of
 that sample sets the error sign of the other lanes one pass later, and the
 generator picks it to steer their weights at mu = 0. With the samples
 stopped, every update is zero and the weights hold still while the lane is

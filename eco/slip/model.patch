@@ -1,5 +1,5 @@
 diff --git a/model/README.rst b/model/README.rst
-index 03405c7..3a4f643 100644
+index 03405c7..7fbc934 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -20,6 +20,18 @@ the sample-domain reset. ``Combiner(num_macs)`` accepts 6, 8 or 12, which
@@ -48,7 +48,7 @@ index 03405c7..3a4f643 100644
  
  =========== ==================================================================
  case        content
-@@ -66,6 +83,45 @@ reset       a sample-domain reset with outputs in flight, bank writes,
+@@ -66,6 +83,49 @@ reset       a sample-domain reset with outputs in flight, bank writes,
              commits and refused reads during it, and the stream after release
  =========== ==================================================================
  
@@ -63,9 +63,12 @@ index 03405c7..3a4f643 100644
 +              slips up eight times and is refused at a NET of 8, lane 1 is
 +              refused at delay 511 after one slip, lane 2 slips down and,
 +              with its second call held off until 64 passes later, back up,
-+              and lane 3 is refused at delay 0. ``hresetn`` pulses while
-+              slips are pending and drops two SLIPCOUNT reads. Then every
-+              SLIPCOUNT, the weights of lanes 0 to 4 and STATUS are read.
++              and lane 3 is refused at delay 0. Once lane 2 is back up,
++              lane 7 slips up, lane 10 is refused at delay 511 after one
++              slip and lane 11 slips down twice, so that every MAC group
++              measures a call. ``hresetn`` pulses while slips are pending
++              and drops two SLIPCOUNT reads. Then every SLIPCOUNT, the
++              weights of lanes 0 to 4, 7, 10 and 11 and STATUS are read.
 +slip_measure  Lane 0 with frozen weights at a largest tap energy of 29 and of
 +              32, at an outer energy of the inner plus 16 and plus 17, with
 +              equal outer taps, and with the two responses of the review at
@@ -80,10 +83,11 @@ index 03405c7..3a4f643 100644
 +              delay, and ``rst_n`` with a slip pending.
 +============= ================================================================
 +
-+The slip cases shape a lane's weights through its error sign. Lanes 4 to 11
-+take one full-scale sample, their tap 1 grows to the weight limit at a gain
-+of 4095, and the sign of their sample then sets the error sign of a steered
-+lane one pass later. The generator picks that sign and the steered lanes'
++The slip cases shape a lane's weights through its error sign. The reference
++lanes (4 to 11, and 4, 5, 6, 8 and 9 in ``slip_workload``) take one
++full-scale sample, their tap 1 grows to the weight limit at a gain of 4095,
++and the sign of their sample then sets the error sign of a steered lane one
++pass later. The generator picks that sign and the steered lanes'
 +samples at mu = 0 so that each weight reaches the window of six-bit
 +magnitudes that its target energy needs. Once the tap lines hold only zero
 +samples, every error sign and every update step is zero, so a lane can be
@@ -94,7 +98,7 @@ index 03405c7..3a4f643 100644
  Each line of a case file is one command, with numbers in hexadecimal except
  cycle counts:
  
-@@ -82,8 +138,21 @@ line                    meaning
+@@ -82,8 +142,21 @@ line                    meaning
  ``R A D``               register read, OKAY with data D
  ``E A``                 register read with an ERROR response
  ``X``, ``Z``            assert and release ``rst_n``
@@ -116,7 +120,7 @@ index 03405c7..3a4f643 100644
  After every line other than S and I, the testbench keeps ``ant_valid`` low
  for at least 4N + 24 cycles before the next S line. Commits and reads are
  therefore served between passes, and the model assumes this.
-@@ -96,6 +165,9 @@ pass start and the fixed output latency. It does not model the AHB-Lite
+@@ -96,6 +169,9 @@ pass start and the fixed output latency. It does not model the AHB-Lite
  protocol (wait states, the two-cycle ERROR, access sizes), the crossings and
  their synchronizer delays, or a fabric reset. A commit made while frames
  arrive is applied at the pass start already due, but the interface leaves
@@ -427,7 +431,7 @@ index 8317290..e4ac2c0 100644
          lane, tap, part = offset // 32, (offset % 32) // 8, (offset % 8) // 4
          return self.weights[lane][tap][part] & 0xFFFFFFFF
 diff --git a/model/make_cases.py b/model/make_cases.py
-index e800565..0ac72c3 100644
+index e800565..b2f74ec 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -13,8 +13,9 @@ import cmb_model as cmb
@@ -531,7 +535,7 @@ index e800565..0ac72c3 100644
      rng = case.rng
      signal = Tones(rng, 2, 30.0)
  
-@@ -458,8 +486,531 @@ def reset():
+@@ -458,8 +486,550 @@ def reset():
      return case
  
  
@@ -569,12 +573,13 @@ index e800565..0ac72c3 100644
 +# picks that sign, and the steered lanes' samples, to bring the weights
 +# nearest their targets at mu = 0.
 +class Steer:
-+    def __init__(self, case, lanes):
++    def __init__(self, case, lanes, references=REFERENCES):
 +        self.case = case
 +        self.model = case.model
 +        self.lanes = lanes
++        self.references = references
 +        self.targets = {lane: None for lane in lanes}
-+        self.reference = REFERENCES[0]
++        self.reference = references[0]
 +        self.history = {lane: [] for lane in lanes + (self.reference,)}
 +        self.written = {lane: {} for lane in lanes}
 +        self.signs = (1, 1)
@@ -681,7 +686,7 @@ index e800565..0ac72c3 100644
 +        for lane, sample in picks.items():
 +            samples[lane] = sample
 +            self.written[lane][self.model.frame_index] = sample
-+        for lane in REFERENCES:
++        for lane in self.references:
 +            samples[lane] = (127 * self.signs[0], 127 * self.signs[1])
 +        return samples
 +
@@ -839,8 +844,8 @@ index e800565..0ac72c3 100644
 +
 +def slip_workload():
 +    case = CaseFile("slip_workload", 9, slip=True)
-+    steer = Steer(case, (0, 1, 2, 3))
-+    delays = [100, 510, 40, 0] + [0] * 8
++    steer = Steer(case, (0, 1, 2, 3, 7, 10, 11), (4, 5, 6, 8, 9))
++    delays = [100, 510, 40, 0, 0, 0, 0, 300, 0, 0, 510, 60]
 +    case.read(cmb.INFO)
 +    case.write(cmb.SLIPMASK, ALL & ~(1 << 2))
 +    case.configure(ALL | SLIP_ENABLE, 1, 0, SLIP_GAIN, SLIP_SHIFT, delays, [0] * 12)
@@ -853,6 +858,7 @@ index e800565..0ac72c3 100644
 +    plan = {0: rise, 1: rise, 2: bounce, 3: fall}
 +    for lane, targets in plan.items():
 +        steer.aim(lane, targets)
++    later = {7: rise, 10: rise, 11: fall}
 +
 +    start = len(case.model.events)
 +    seen = start
@@ -860,13 +866,13 @@ index e800565..0ac72c3 100644
 +    bounce_on = False
 +    made = []
 +    refused = []
-+    for index in range(3000):
++    for index in range(4000):
 +        if not bounce_on and magnitudes(steer.planned(2)) == magnitudes(steer.targets[2]):
 +            case.note("lane 2 measured from here")
 +            case.write(cmb.SLIPMASK, ALL)
 +            case.commit()
 +            bounce_on = True
-+        if index - last_pulse >= 150 and any(case.model.pending[:4]):
++        if index - last_pulse >= 150 and any(case.model.pending):
 +            case.pulse_fabric_reset()
 +            last_pulse = index
 +        steer.stream(1)
@@ -877,20 +883,37 @@ index e800565..0ac72c3 100644
 +        seen = len(case.model.events)
 +        made = [event[2:] for event in slip_events(case, start, ("made",))]
 +        refused = [event[2] for event in slip_events(case, start, ("refused",))]
++
++        # after the bounce of lane 2, lane 7 slips up, lane 10 up to delay 511
++        # and lane 11 down twice, in the other two MAC groups
++        if later and (2, 1) in made:
++            case.note("lanes 7, 10 and 11 steered from here")
++            for lane, targets in later.items():
++                steer.aim(lane, targets)
++                plan[lane] = targets
++            later = {}
++
++        # a lane that has done its part takes zero samples from then on, so
++        # that the shared error sign serves the lanes still steered
++        for lane, done in ((7, (7, 1) in made), (10, 10 in refused), (11, made.count((11, -1)) == 2)):
++            if done and lane in plan and steer.targets[lane] is not None:
++                case.note(f"lane {lane} no longer steered")
++                steer.targets[lane] = None
 +        if (made.count((0, 1)) == cmb.WINDOW and 0 in refused and (1, 1) in made and 1 in refused
-+                and (2, -1) in made and (2, 1) in made and 3 in refused):
++                and (2, -1) in made and (2, 1) in made and 3 in refused
++                and not later and all(steer.targets[lane] is None for lane in (7, 10, 11))):
 +            break
 +    else:
 +        raise AssertionError(f"slip_workload: slips {made}, refusals {refused}")
 +    held = [event for event in slip_events(case, start, ("held",)) if event[2] == 2]
-+    assert held and all(lane < 4 for lane, _ in made), (held, made)
++    assert held and all(lane in plan for lane, _ in made), (held, made)
 +
 +    # hresetn before the read request reaches the clk side, and after
 +    case.read_dropped(cmb.SLIPCOUNT, 2)
 +    case.read_dropped(cmb.SLIPCOUNT + 4, 6)
 +    for lane in range(cmb.LANES):
 +        case.read(cmb.SLIPCOUNT + 4 * lane)
-+    case.read_weights(range(5))
++    case.read_weights([0, 1, 2, 3, 4, 7, 10, 11])
 +    case.read_status()
 +    return case
 +
