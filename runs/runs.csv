@@ -79,3 +79,9 @@ p2,2026-12-22,83b984a+flow,place,-0.054,-0.251,-0.030,,,,77993,51.2,p1 with the 
 p2,2026-12-22,83b984a+flow,cts,-0.023,-0.043,0.009,,,,,51.2,then shift-mode hold repair at 0.1 ns margin (819 buffers; margin set to 0.05 ns after)
 p2,2026-12-22,83b984a+flow,groute,-1.328,-153.066,-0.088,0.052,0,,84324,51.2,worst valid_pin to formed_carry (frame-start class)
 e1,2026-12-22,83b984a+flow,eco,,,,,,311967,,51.2,ECO trials on b0's routed database: incremental global routing stopped the resizer (RSZ-0074 with global-routing estimates; GRT-0703 with placement estimates); keeping the wires of all but 3083 nets gave 311967 router violations in the first pass; stopped
+c1,2026-12-22,f7fac79,place,-0.145,-1.077,-0.021,,,,74516,51.2,registered frame start; SRAM pin edges; weight write +0.538 ns; bank density 0.386 against 0.449
+c1,2026-12-22,f7fac79,cts,-0.021,-0.038,-0.001,0.050,,,,51.2,then shift-mode hold repair: 2 buffers (removal on the reset inputs -0.186 ns before)
+c1,2026-12-22,f7fac79,groute,-0.249,-5.486,-0.513,0.050,0,,80017,51.2,clk worst from the sequencer's step register into the MAC operand selects; hclk from ahb_haddr through the shadow bank in the SRAM channels
+c1,2026-12-22,f7fac79,route,-0.248,-3.491,-0.419,0.016,0,0,80017,51.2,extraction at the start of the ECO stage
+c1,2026-12-22,f7fac79,eco,0.074,0.000,-0.955,0.111,0,0,81582,51.2,two repair and route rounds (worst -0.782 then -0.955 after each route); clk met; hclk 9 endpoints
+t1,2026-12-22,bc9b297,place,-0.111,-1.840,0.016,,,,78968,51.2,shadow bank held under the register port's pins; weight write +0.634 ns; bank density 0.403 against 0.466

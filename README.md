@@ -12,98 +12,91 @@ clock, with twelve `RM_IHPSG13_1P_256x32_c2_bm_bist` macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is run h1 after the ECO stage (`make signoff` from an empty
-build folder at commit 887f11b), drawn by `flow/finish.tcl` and reduced to
-800 pixels and 64 colours with ImageMagick's `convert`.
-`doc/images/placed.png` is the placement of run base.
+The picture is run c1 after the ECO stage (`make signoff` from an empty
+build folder, commit f7fac79), drawn by `flow/finish.tcl` and reduced to 800
+pixels and 64 colours with ImageMagick's `convert`.
 
 ## Targets and measured results
 
-The RTL is frozen at commit 5c2590b (`doc/spec.rst`, section RTL freeze),
-in the outline that was fixed at the first freeze. Placement figures come
-from run dup8, the files of commit 5c2590b through `make place`. Routed and
-sign-off figures come from run h1: `make signoff` at commit 887f11b from an
-empty build folder at 8 threads, synthesis to GDS and the whole `signoff run`
-(signoff 1.6d) with the own scripts. Runs are listed in `runs/runs.csv`.
+The RTL froze at commit 5c2590b and changed after freeze at 8b6e017 (the
+registered frame start, `doc/spec.rst`, section RTL freeze), in the frozen
+outline. Figures come from run c1: `make signoff` from an empty build folder
+at 8 threads, synthesis to GDS and the whole `signoff run` (signoff 1.6d)
+with the own scripts. Its flow files are those of 8b6e017, and its bench and
+documents those of f7fac79, which holds both. Runs are listed in
+`runs/runs.csv`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at least 17.5 Msps (8 cycles a sample at 140 MHz) | 17.5 Msps, `sample_cycles` 8 | bench `workload` |
 | I/O latency | exactly 18 cycles after the frame | 18, checked on every output | bench, all runs |
 | loop latency | 3 passes at any input rate | 3, checked at periods 8, 9 and 18 and irregular gaps | bench `loop` |
-| coverage | 90% of lines and branches | 100% and 100% | `--only coverage`, 5c2590b |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (2 more proved equivalent) | `--only mutants`, 5c2590b |
-| `clk` setup WNS, placed, slow corner | at least -0.36 ns | -0.145 ns | dup8 |
-| `hclk` setup WNS, placed, slow corner | at least -0.50 ns | -0.025 ns | dup8 |
-| weight-write slack, placed | at least +0.5 ns | +0.580 ns | dup8 |
-| weight-bank density, placed | below the block's average | 0.394 against 0.457 | dup8 |
-| outline | 1.6:1 | die 2328.48 x 1455.30 um, core 2308.32 x 1432.62 um (1.600:1) | base, `check_floorplan` |
-| utilization, own figure | 51% | 51.2 % | dup8 |
-| cells as placed | about 31,000 | 77,287 (dup8); 82,921 after the tree and ECO, fillers and diodes apart (corrected in the specification) | dup8; h1 |
-| setup, routed, func slow | 0 | -0.334 ns, 27 of 19,822 endpoints (open) | h1 sign-off |
-| hold, removal, recovery | 0 | hold met everywhere; removal in shift at fast -0.024 ns on rst_n into the reset synchronizer (open) | h1 sign-off |
-| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | met (72 ps, 0.21 ns) | h1 sign-off |
-| slew and capacitance | Liberty's limits | 20 SRAM data inputs over 0.595 ns (worst 0.673 ns), 9 SRAM data outputs over 64 fF (worst 78.5 fF) at slow (open) | h1 sign-off |
-| static IR drop | 3% per rail | 0.24 % | h1 sign-off |
-| power at the workload | none set | 152.2 mW | h1 sign-off |
-| LVS, equivalence, RTL to netlist | clean | clean | h1 sign-off |
-| DRC, routing, antennas | clean | clean (SRAMs checked as black boxes) | h1 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% | c1 sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | c1 sign-off |
+| `clk` setup WNS, placed, slow corner | at least -0.36 ns | -0.145 ns | c1 |
+| `hclk` setup WNS, placed, slow corner | at least -0.50 ns | -0.021 ns | c1 |
+| weight-write slack, placed | at least +0.5 ns | +0.538 ns | c1 |
+| weight-bank density, placed | below the block's average | 0.386 against 0.449 | c1 |
+| outline | 1.6:1, die 3,388,600 to 3,388,700 um2 | die 2328.48 x 1455.30 um, core 2308.32 x 1432.62 um (1.600:1) | c1, `check_floorplan` |
+| utilization, own figure | 51% | 51.2 % | c1 |
+| cells as placed | about 31,000 | 74,516 at placement, 81,582 after the tree and ECO (corrected in the specification) | c1 |
+| setup, routed, func slow | 0 | `clk` met; `hclk` -0.973 ns on 9 of 19,846 endpoints (open) | c1 sign-off |
+| hold, removal, recovery | 0 | met in both modes at every corner | c1 sign-off |
+| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | met | c1 sign-off |
+| slew and capacitance | Liberty's limits | met, SRAM pins included | c1 sign-off |
+| static IR drop | 3% per rail | met | c1 sign-off |
+| LVS, equivalence, RTL to netlist | clean | clean | c1 sign-off |
+| DRC, routing, antennas | clean | see State | c1 sign-off |
 
 The design is one flat level, so the sign-off command's timing is already
 flat timing and no separate flat run is made.
 
 ## State
 
-Nothing is signed off. Run h1, `make signoff` from an empty build folder
-at commit 887f11b, ended in SIGNOFF FAIL with 27 checks passed, slack and
-electrical open, and record failed because `runs/signoff.csv` still held the
-setup figure of run fin2 (-0.598 ns); the file is renewed from run h1 with
-`--only slack --record`. `make scan-shift` (8 chains of 1,180 and 1,181),
-`make four-state` and the floorplan check passed in the same run.
-`signoff/pending` lists every remaining miss with its figure.
+The base is not signed off. Run c1 passes every sign-off check except setup
+on 9 `hclk` endpoints (-0.973 ns at the slow corner). `signoff/pending`
+lists it with its figure and cause.
 
-Closed:
+Closed in this revision:
 
-- Specification, interface description and review table (`doc/`).
-- Bit-exact reference model and its test cases.
-- RTL of every unit at full size, `NUM_MACS` = 6 (N = 8 cycles a sample).
-  Clock-gate enables are registered a cycle ahead, as the architecture asks.
-- Testbench: nine runs pass, the mutants check passes its bars, and coverage
-  is 100% of lines and branches. Coverage runs in CI.
-- Placed timing at the slow corner within 5% of the period on both clocks,
-  at least 0.5 ns on the weight-write path, and the weight-bank region
-  below the block's average density, all in one run (dup8, the files of
-  commit 5c2590b), and again in CI's placement at 6087205 and in run h1
-  (clk -0.144 ns, hclk -0.001 ns, weight write +0.537 ns, density 0.399
-  against 0.454).
-- `make signoff` rebuilds synthesis to GDS from an empty folder and runs the
-  command and the own scripts (run h1, about five hours at 8 threads).
-- DRC, LVS, antennas, routing, equivalence, RTL to netlist, crossings, IR
-  drop (0.24 %), clock slew and port skew pass on run h1.
+- The frame-start class of h1 (-0.334 ns): each weight bank holds the frame
+  start in a register loaded a cycle ahead from the `ant_valid` ports
+  (commit 8b6e017). `clk` setup is met after the ECO stage in c1 (+0.074 ns
+  on the flow's extraction).
+- SRAM pin limits: capture registers and data-input drivers start at their
+  pin edges, and repair works to 75 % of the macro's limits; electrical
+  passes in c1.
+- Removal in shift: the shift constraints time `clk` and `hclk` in phase as
+  the tester drives them, and a shift-mode hold repair after the tree puts
+  delay on the reset inputs; hold and removal pass in both modes in c1.
+- Specification, interface description and review table, including the
+  automatic slip and the review of the registered frame start (`doc/`).
+- Final drop (automatic slip): RTL, model and testbench as patches in
+  `eco/slip` applied by `make slip-src`; `signoff/echinacea_slip.toml`.
+  On the patched copy lock, design, bench (twelve runs), coverage and
+  mutants (28 of 30, 19 of 20) pass; first synthesis 68,832 cells (+11.8 %
+  against the requirement's about 8 %), 54.3 % by the project's figure.
 
 Open:
 
-- Routed setup, -0.334 ns on 27 endpoints (run h1; -0.598 ns on 85 in
-  run fin2). The worst paths run from the antenna valid pin registers
-  through each weight bank's own frame-start decode into its form stage.
-  There the frame start selects the phase sample ahead of the two adds
-  that form the step, so the decode and about 4.4 ns of adds and wire are
-  in series. An RTL trial that formed that phase on adds of its own put the
-  utilization at 52.1 %, outside the frozen outline's 51 +-0.5 %, and is not
-  committed (`runs/routed_estimates.rst`).
-- Removal in shift at the fast corner, -0.024 ns on `rst_n` into the first
-  stage of the sample-domain reset synchronizer (2 endpoints, run h1).
-- SRAM pin limits: 20 data inputs over the macro's transition limit (worst
-  0.673 ns) and 9 data outputs over its load limit (worst 78.5 fF) after
-  the ECO stage's second route (run h1). The capture registers are placed
-  by the global placer away from their `A_DOUT` pins (up to 255 um in run
-  fin2), where the architecture places them along the pin edge.
-- The ECO stage's second route loses part of its repair; in run h1 the
-  route read -0.782 ns and the ECO stage's final extraction -0.334 ns,
-  equal to sign-off's figure.
-- Size: 82,921 placed cells after the tree and ECO against the
-  requirement's estimate of 31,000, corrected in the specification.
-- The final drop (automatic slip) is specified but not built.
+- `hclk` setup, -0.973 ns on 9 endpoints in c1: the register port reads the
+  shadow bank's delay registers, which the placer put in the SRAM channels
+  beside their `clk`-side copies. Commit bc9b297 holds the shadow bank under
+  the register port's pins through global placement; it has been placed
+  (run t1: `hclk` +0.016 ns) but not yet routed or signed off.
+- The ECO stage still routes the whole block after each repair. Keeping the
+  routed wires failed three ways (`runs/eco_stage.rst`), and in c1 each
+  whole route moved the worst path (-0.419 ns before, -0.782 and -0.955 ns
+  after the two rounds).
+- R28 of the design review: a fabric reset during a pending commit can let a
+  bank write reach that commit. Not fixed.
+- The final drop has not been laid out. `make slip` builds it in the
+  base's outline from the same scripts; `make signoff` does not yet build
+  both revisions, and CI does not yet run the final drop's checks.
+- Hand-off views (`make views`), the pin-order file and its check,
+  `doc/integration.rst`, `doc/final_drop.rst` and release 1.0 are not done.
+- Size: 81,582 cells after the tree and ECO against the requirement's
+  estimate of 31,000, corrected in the specification.
 
 ## Documents
 
