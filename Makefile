@@ -48,7 +48,7 @@ ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/layer_rc.tcl 
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 
-.PHONY: all synth floorplan place cts groute route eco finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff clean FORCE
 all: place
 
 synth: $(OUT)/synth.v
@@ -208,6 +208,19 @@ ci:
 	@grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' $(CI_OUT)/function.log
 	$(MAKE) four-state four-state-fails
 	$(MAKE) ci-flow OUT=$(CI_OUT)/flow
+	$(MAKE) ci-slip
+
+# continuous integration of the final drop: its function checks on the
+# patched copy, and --early on its synthesized netlist
+ci-slip: slip-src
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/echinacea_slip.toml --only lock,design,bench,mutants --out $(CI_OUT)/slip -j $(THREADS) \
+		> $(CI_OUT)/slip.log 2>&1 || { tail -n 40 $(CI_OUT)/slip.log; exit 1; }
+	@grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' $(CI_OUT)/slip.log
+	$(MAKE) synth OUT=$(CI_OUT)/slip_flow RTL_FILES="$(SLIP_RTL)"
+	signoff run signoff/echinacea_slip.toml -D out=$(CI_OUT)/slip_flow --early $(CI_OUT)/slip_flow/synth.v \
+		--out $(CI_OUT)/slip_early -j $(THREADS) > $(CI_OUT)/slip_early.log 2>&1 || { tail -n 30 $(CI_OUT)/slip_early.log; exit 1; }
+	@tail -n 1 $(CI_OUT)/slip_early.log
 
 # the whole flow from a clean build folder, then sign-off and the own
 # checks, which all run even when one fails

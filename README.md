@@ -119,6 +119,9 @@ The test command is `.ci/run`, which runs `make ci`:
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply
 - `signoff run signoff/echinacea.toml --early` on the placed database
+- the final drop's checks: `make slip-src` applies `eco/slip` to a copy in
+  `build/slip/src`, then `signoff run signoff/echinacea_slip.toml --only
+  lock,design,bench,mutants` on it, and `--early` on its synthesized netlist
 - `scripts/check_floorplan.tcl` on the placed database and the flow settings
   (outline, utilization by the project's own figure, keep-outs, pin sides,
   SRAM orientation, scan chains, routing layers, and a grid via on every
@@ -136,8 +139,10 @@ the content of its inputs or settings changes. `make signoff` rebuilds from
 an empty folder to GDS, runs the whole sign-off and then the own checks
 (`scan-shift` on the final netlist, `four-state`, `check_floorplan.tcl` on
 the placed database);
-it takes hours and runs outside CI. `python3 model/make_cases.py` writes the
-test cases again.
+it takes about three hours at 8 threads on this machine (run c1) and runs
+outside CI. `make slip` builds the final drop to GDS in the base's outline
+from the same scripts. `python3 model/make_cases.py` writes the test cases
+again.
 
 Tools the project needs, all from the machine's image: `signoff` (the
 project's sign-off command), Yosys with `read_slang`, OpenROAD with the
