@@ -48,3 +48,12 @@ path crossed the block twice (port at x 1,325 um, mux at x 146 um, response
 register at x 1,919 um). ``flow/place.tcl`` now holds the shadow bank under
 the register port's pins through global placement (run t1, below); a fence
 of the same area stopped the global placer (GPL-0307).
+
+After two ECO rounds ``clk`` met setup (+0.074 ns on the flow's extraction)
+and hold was met everywhere. Sign-off of c1 found setup only on the 9
+``hclk`` endpoints (-0.973 ns), removal in shift met, and every electrical
+limit met at the SRAM pins. Run t1 (commit bc9b297) placed the shadow bank
+under the register port: ``hclk`` +0.016 ns and ``clk`` -0.111 ns at
+placement, weight write +0.634 ns, 78,968 cells against c1's 74,516, the
+difference in buffers on the longer crossing nets to the ``clk``-side
+copies. Its routing was left to the next whole run.

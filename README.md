@@ -42,20 +42,24 @@ documents those of f7fac79, which holds both. Runs are listed in
 | cells as placed | about 31,000 | 74,516 at placement, 81,582 after the tree and ECO (corrected in the specification) | c1 |
 | setup, routed, func slow | 0 | `clk` met; `hclk` -0.973 ns on 9 of 19,846 endpoints (open) | c1 sign-off |
 | hold, removal, recovery | 0 | met in both modes at every corner | c1 sign-off |
-| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | met | c1 sign-off |
+| clock slew, port skew | 150 ps at typical; 1.2 ns in shift | met (77.5 ps; 0.20 ns on 264 clk port registers, the frame-start registers among them) | c1 sign-off |
 | slew and capacitance | Liberty's limits | met, SRAM pins included | c1 sign-off |
-| static IR drop | 3% per rail | met | c1 sign-off |
+| static IR drop | 3% per rail | 0.11 % (VDD), 0.10 % (VSS) | c1 sign-off |
+| power at the workload | none set | 155.4 mW | c1 sign-off |
 | LVS, equivalence, RTL to netlist | clean | clean | c1 sign-off |
-| DRC, routing, antennas | clean | see State | c1 sign-off |
+| DRC, routing, antennas | clean | clean (SRAMs checked as black boxes) | c1 sign-off |
 
 The design is one flat level, so the sign-off command's timing is already
 flat timing and no separate flat run is made.
 
 ## State
 
-The base is not signed off. Run c1 passes every sign-off check except setup
-on 9 `hclk` endpoints (-0.973 ns at the slow corner). `signoff/pending`
-lists it with its figure and cause.
+The base is not signed off. Run c1 ended in SIGNOFF FAIL with 27 checks
+passed: slack is open on 9 `hclk` setup endpoints (-0.973 ns at the slow
+corner), electrical failed only because its pending row had no miss left
+(the row is removed), and record failed because `runs/signoff.csv` held run
+h1's figures (renewed from c1 with `--record`). `signoff/pending` lists the
+open miss with its figure and cause.
 
 Closed in this revision:
 
