@@ -86,8 +86,9 @@ Open:
 - `hclk` setup, -0.973 ns on 9 endpoints in c1: the register port reads the
   shadow bank's delay registers, which the placer put in the SRAM channels
   beside their `clk`-side copies. Commit bc9b297 holds the shadow bank under
-  the register port's pins through global placement; it has been placed
-  (run t1: `hclk` +0.016 ns) but not yet routed or signed off.
+  the register port's pins through global placement. Runs t1 and c2 placed
+  it (`hclk` +0.016 and +0.040 ns, +0.003 ns after the tree in c2), but no
+  run has routed or signed it off yet.
 - The ECO stage still routes the whole block after each repair. Keeping the
   routed wires failed three ways (`runs/eco_stage.rst`), and in c1 each
   whole route moved the worst path (-0.419 ns before, -0.782 and -0.955 ns
