@@ -48,7 +48,7 @@ ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/layer_rc.tcl 
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 
-.PHONY: all synth floorplan place cts groute route eco finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff clean FORCE
+.PHONY: all synth floorplan place cts groute route eco finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff signoff-base signoff-slip clean FORCE
 all: place
 
 synth: $(OUT)/synth.v
@@ -222,21 +222,51 @@ ci-slip: slip-src
 		--out $(CI_OUT)/slip_early -j $(THREADS) > $(CI_OUT)/slip_early.log 2>&1 || { tail -n 30 $(CI_OUT)/slip_early.log; exit 1; }
 	@tail -n 1 $(CI_OUT)/slip_early.log
 
-# the whole flow from a clean build folder, then sign-off and the own
-# checks, which all run even when one fails
+# both revisions from clean build folders, side by side, then sign-off and
+# the own checks on each, which all run even when one fails
 # The floorplan check reads the placed database. On the routed one it stops
 # at hold buffers in the chains and cannot read wire layers, which
 # sign-off's routing check and the scan shift simulation cover there.
+REVISION_THREADS ?= 7
 signoff:
-	rm -rf $(OUT)
-	$(MAKE) finish OUT=$(OUT)
+	rm -rf $(OUT) $(SLIP_OUT)
+	$(MAKE) slip-src
 	status=0; \
+	$(MAKE) -k -j 2 signoff-base signoff-slip THREADS=$(REVISION_THREADS) || status=1; \
+	for revision in $(OUT) $(SLIP_OUT); do \
+		echo "== $$revision"; cat $$revision/logs/verdict.log; \
+	done; \
+	exit $$status
+
+signoff-base:
+	@mkdir -p $(LOGS)
+	status=0; \
+	$(MAKE) finish OUT=$(OUT) > $(LOGS)/flow.log 2>&1 || { tail -n 20 $(LOGS)/flow.log; status=1; }; \
 	signoff run signoff/echinacea.toml -D out=$(OUT) --out $(OUT)/signoff -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	{ \
 	grep -E '^(FAIL|ERROR) |^SIGNOFF' $(LOGS)/signoff.log; \
-	$(MAKE) scan-shift OUT=$(OUT) || status=1; \
-	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift OUT=$(OUT) OWN=$(OUT)/own || status=1; \
+	$(MAKE) four-state OWN=$(OUT)/own || status=1; \
 	CHECK_ODB=$(OUT)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || status=1; \
 	grep -v '^\[INFO' $(LOGS)/check_floorplan_final.log; \
+	} > $(LOGS)/verdict.log 2>&1; \
+	cat $(LOGS)/verdict.log; \
+	exit $$status
+
+signoff-slip:
+	@mkdir -p $(SLIP_OUT)/logs
+	status=0; \
+	$(MAKE) finish OUT=$(SLIP_OUT) RTL_FILES="$(SLIP_RTL)" UTILIZATION_CAP=56 > $(SLIP_OUT)/logs/flow.log 2>&1 \
+		|| { tail -n 20 $(SLIP_OUT)/logs/flow.log; status=1; }; \
+	signoff run signoff/echinacea_slip.toml -D out=$(SLIP_OUT) -D base=$(OUT) --out $(SLIP_OUT)/signoff -j $(THREADS) \
+		> $(SLIP_OUT)/logs/signoff.log 2>&1 || status=1; \
+	{ \
+	grep -E '^(FAIL|ERROR) |^SIGNOFF' $(SLIP_OUT)/logs/signoff.log; \
+	$(MAKE) scan-shift OUT=$(SLIP_OUT) OWN=$(SLIP_OUT)/own || status=1; \
+	$(MAKE) four-state OWN=$(SLIP_OUT)/own RTL_FILES="$(SLIP_RTL)" || status=1; \
+	$(MAKE) slip-check-floorplan SLIP_OUT=$(SLIP_OUT) || status=1; \
+	} > $(SLIP_OUT)/logs/verdict.log 2>&1; \
+	cat $(SLIP_OUT)/logs/verdict.log; \
 	exit $$status
 
 clean:
@@ -306,7 +336,7 @@ slip-src:
 # final drop: the same flow on the patched RTL in the base's outline, pins,
 # macros and grid, which the same floorplan script draws from the same
 # settings (its [frozen] table compares them with the base's floorplan)
-SLIP_OUT := build/echinacea_slip
+SLIP_OUT ?= $(OUT)_slip
 SLIP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/slip/design.json"))["files"]))')
 .PHONY: slip slip-check-floorplan
 slip: slip-src
@@ -316,3 +346,5 @@ slip-check-floorplan:
 	CHECK_ODB=$(SLIP_OUT)/3_place.odb UTILIZATION_CAP=56 $(OPENROAD) scripts/check_floorplan.tcl > $(SLIP_OUT)/logs/check_floorplan.log 2>&1 \
 		|| { grep -v '^\[INFO' $(SLIP_OUT)/logs/check_floorplan.log; exit 1; }
 	@grep -v '^\[INFO' $(SLIP_OUT)/logs/check_floorplan.log
+
+include flow/views.mk

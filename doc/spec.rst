@@ -769,6 +769,7 @@ module                       function
 ``cmb_reset_sync``           reset synchronizer with test bypass
 ``cmb_clock_gate``           wrapper of ``sg13g2_slgcp_1``
 ``cmb_duplicate``            register copy that synthesis keeps apart
+``cmb_duplicate_load``       loaded copy of a register bank, kept apart
 ``cmb_frame_detect``         frame-start register of one weight bank
 ============================ =============================================
 
@@ -796,3 +797,14 @@ bank's decode with a register loaded a cycle early from the ``ant_valid``
 ports, so the form stage starts from a register next to it, and takes each
 lane's commit strobe from the same register. The latencies are unchanged,
 and the change stays in the same outline.
+
+The routed sign-off of run ``c1`` (at ``f7fac79``) then failed setup by
+-0.973 ns on 9 ``hclk`` endpoints, all in the register port's read of the
+DELAY registers. Those registers are placed beside their ``clk``-side copies
+in the SRAM channels, about 1.4 mm from the port, and the read had to reach
+them and return within the port's input budget. The port now reads a copy
+of the DELAY registers of its own (``cmb_duplicate_load``), loaded with the
+same write data and cleared with the bank, so that the read stays beside
+the port. The
+interface, its wait states and the latencies are unchanged, for 156
+registers more.

@@ -139,50 +139,6 @@ foreach ram [$block getInsts] {
 }
 puts "cells held at SRAM pin edges: [llength $held_at_pins]"
 
-# shadow bank by the register port
-# The register port reads the shadow bank back within its 4.7 ns input
-# budget, while the clk side copies it only through the 7.0 ns crossing
-# bound. Left free, the delay registers followed their clk-side copies into
-# the SRAM channels, and the read path crossed the block twice (run c1: hclk
-# -0.513 ns at global route). They start in the rows under the register
-# port's pins and are held there through global placement. A fence of the
-# same area stopped the global placer (GPL-0307).
-set ahb_xs {}
-foreach bterm [$block getBTerms] {
-    if {![string match ahb_* [$bterm getName]]} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend ahb_xs [$box xMin] [$box xMax]
-}
-set shadow_left [tcl::mathfunc::min {*}$ahb_xs]
-set shadow_right [tcl::mathfunc::max {*}$ahb_xs]
-set shadow_cells [lsort -dictionary [lmap inst [$block getInsts] {
-    if {![regexp {^bank_(delay|frac|gain|mu|shift|adapt_en)} [$inst getName]]} continue
-    set inst
-}]]
-if {[llength $shadow_cells] == 0} {
-    error "no shadow bank registers found"
-}
-set north_rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] < $shadow_right || [$box xMin] > $shadow_left} continue
-    list [$box yMin] $row
-}]]
-set row_index 1
-set row [lindex $north_rows $row_index 1]
-set x $shadow_left
-foreach inst $shadow_cells {
-    set width [[$inst getMaster] getWidth]
-    if {$x + $width > $shadow_right} {
-        incr row_index 2
-        set row [lindex $north_rows $row_index 1]
-        set x $shadow_left
-    }
-    hold_in_row $inst $row [expr {$x + $width / 2}]
-    lappend held_copies $inst
-    set x [expr {$x + $width + [[$row getSite] getWidth]}]
-}
-puts "shadow bank registers held under the register port: [llength $shadow_cells] in [expr {($row_index + 1) / 2}] rows"
-
 # weight-bank density
 # Global placement fills every bin up to PLACE_DENSITY, and the weight banks
 # came out denser than the block's average. A first placement finds the bins

@@ -114,13 +114,35 @@ module cmb_ahb_regs #(
         bank_frac <= frac_next;
     end
 
+    // read copy of the delay registers
+    // The delay registers drive their clk-side copies in the SRAM channels
+    // and are placed beside them, about 1.4 mm from the register port, so
+    // their read within the port's input budget crossed the block twice. The
+    // port reads a copy of its own instead, loaded with the same data, which
+    // is placed by the port.
+    wire [107:0] port_delay;
+    wire [47:0]  port_frac;
+
+    generate
+        for (lane = 0; lane < 12; lane = lane + 1) begin : port_lane
+            cmb_duplicate_load #(
+                .WIDTH (13)
+            ) port_copy (
+                .clk   (hclk),
+                .clear (bank_clear),
+                .load  (write_now[4+lane]),
+                .d     ({ahb_hwdata[19:16], ahb_hwdata[8:0]}),
+                .q     ({port_frac[4*lane +: 4], port_delay[9*lane +: 9]})
+            );
+        end
+    endgenerate
+
     // local read data, taken from the next state so that a read directly
-    // after a write returns the new value
-    // The delay registers are placed beside their copies in the channels,
-    // so the write data joins the delay read after the register select.
+    // after a write returns the new value; the write data joins the delay
+    // read after the register select
     wire delay_written = write_now[4 + word[3:0]];
-    wire [8:0] delay_read = bank_clear ? 9'd0 : delay_written ? ahb_hwdata[8:0] : bank_delay[9*word[3:0] +: 9];
-    wire [3:0] frac_read = bank_clear ? 4'd0 : delay_written ? ahb_hwdata[19:16] : bank_frac[4*word[3:0] +: 4];
+    wire [8:0] delay_read = bank_clear ? 9'd0 : delay_written ? ahb_hwdata[8:0] : port_delay[9*word[3:0] +: 9];
+    wire [3:0] frac_read = bank_clear ? 4'd0 : delay_written ? ahb_hwdata[19:16] : port_frac[4*word[3:0] +: 4];
 
     wire [31:0] local_word =
           ({32{hit_control}} & {19'd0, adapt_en_next, lane_en_next})

@@ -17,3 +17,23 @@ module cmb_duplicate #(
             q <= d;
 
 endmodule
+
+// copy of a register bank with a load enable and a synchronous clear
+(* keep_hierarchy *)
+module cmb_duplicate_load #(
+    parameter WIDTH = 1
+) (
+    input                   clk,
+    input                   clear,
+    input                   load,
+    input      [WIDTH-1:0]  d,
+    output reg [WIDTH-1:0]  q
+);
+
+    always @(posedge clk)
+        if (clear)
+            q <= {WIDTH{1'b0}};
+        else if (load)
+            q <= d;
+
+endmodule

@@ -1184,8 +1184,11 @@ module echinacea_tb;
     prog.push_back(ahb_rd(A_CONTROL, 32'h0));
     prog.push_back(ahb_rd(A_RELOAD, 32'h0));
     prog.push_back(ahb_rd(A_PARAM, 32'h0300_0105));
-    for (int a = 0; a < LANES; a++)
+    // two reads back to back, so that a held value is seen in consecutive cycles
+    for (int a = 0; a < LANES; a++) begin
       prog.push_back(ahb_rd(A_DELAY + 12'(4 * a), 32'h0));
+      prog.push_back(ahb_rd(A_DELAY + 12'(4 * a), 32'h0));
+    end
     run_prog();
 
     where = "ahb: ERROR responses";

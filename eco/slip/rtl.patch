@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
---- a/rtl/cmb_ahb_regs.v	2026-12-22 22:06:13.707671037 +0000
-+++ b/rtl/cmb_ahb_regs.v	2026-12-22 22:06:13.711324863 +0000
+--- a/rtl/cmb_ahb_regs.v	2026-12-23 00:42:21.348669425 +0000
++++ b/rtl/cmb_ahb_regs.v	2026-12-23 00:42:21.353298987 +0000
 @@ -18,6 +18,7 @@
      output reg          commit_req,
      output reg          read_req,
@@ -74,9 +74,9 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
 +        bank_delay_mark <= delay_mark_next;
      end
  
-     // local read data, taken from the next state so that a read directly
-@@ -123,14 +138,17 @@
-     wire [3:0] frac_read = bank_clear ? 4'd0 : delay_written ? ahb_hwdata[19:16] : bank_frac[4*word[3:0] +: 4];
+     // read copy of the delay registers
+@@ -145,14 +160,17 @@
+     wire [3:0] frac_read = bank_clear ? 4'd0 : delay_written ? ahb_hwdata[19:16] : port_frac[4*word[3:0] +: 4];
  
      wire [31:0] local_word =
 -          ({32{hit_control}} & {19'd0, adapt_en_next, lane_en_next})
@@ -95,7 +95,7 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
  
      // response
      always @(posedge hclk or negedge hresetn)
-@@ -138,7 +156,7 @@
+@@ -160,7 +178,7 @@
              hreadyout_q <= 1'b1;
              hresp_q <= 1'b0;
              hrdata_q <= 32'd0;
@@ -104,7 +104,7 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
              read_wait <= 1'b0;
          end else if (!hreadyout_q) begin
              if (hresp_q) begin
-@@ -158,7 +176,7 @@
+@@ -180,7 +198,7 @@
          end else begin
              hresp_q <= 1'b0;
              hrdata_q <= 32'd0;
@@ -113,7 +113,7 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
              if (transfer) begin
                  if (malformed) begin
                      hreadyout_q <= 1'b0;
-@@ -185,6 +203,7 @@
+@@ -207,6 +225,7 @@
      always @(posedge hclk)
          if (hreadyout_q & transfer & ~malformed & ~ahb_hwrite & clk_register) begin
              read_status <= hit_status;
@@ -122,8 +122,8 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
          end
  
 diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
---- a/rtl/cmb_cdc.v	2026-12-22 22:06:13.707783858 +0000
-+++ b/rtl/cmb_cdc.v	2026-12-22 22:06:13.711459184 +0000
+--- a/rtl/cmb_cdc.v	2026-12-23 00:42:21.348773018 +0000
++++ b/rtl/cmb_cdc.v	2026-12-23 00:42:21.353567349 +0000
 @@ -8,6 +8,7 @@
      input               commit_req,
      input               read_req,
@@ -201,8 +201,8 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
      always @(posedge clk)
          if (read_copy)
 diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
---- a/rtl/cmb_cmac.v	2026-12-22 22:06:13.707853137 +0000
-+++ b/rtl/cmb_cmac.v	2026-12-22 22:06:13.711549694 +0000
+--- a/rtl/cmb_cmac.v	2026-12-23 00:42:21.348847858 +0000
++++ b/rtl/cmb_cmac.v	2026-12-23 00:42:21.353769157 +0000
 @@ -6,7 +6,9 @@
      input       [7:0]   sample_q,
      output reg  [17:0]  product_rr,
@@ -223,8 +223,8 @@ diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
 +
  endmodule
 diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
---- a/rtl/cmb_mac_array.v	2026-12-22 22:06:13.708033786 +0000
-+++ b/rtl/cmb_mac_array.v	2026-12-22 22:06:13.711816994 +0000
+--- a/rtl/cmb_mac_array.v	2026-12-23 00:42:21.349015933 +0000
++++ b/rtl/cmb_mac_array.v	2026-12-23 00:42:21.353946468 +0000
 @@ -7,7 +7,10 @@
      input   [1727:0]            weights,
      input   [1151:0]            tap_sample,
@@ -282,8 +282,8 @@ diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
              end
          end
 diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
---- a/rtl/cmb_ring.v	2026-12-22 22:06:13.708100931 +0000
-+++ b/rtl/cmb_ring.v	2026-12-22 22:06:13.711907073 +0000
+--- a/rtl/cmb_ring.v	2026-12-23 00:42:21.349077508 +0000
++++ b/rtl/cmb_ring.v	2026-12-23 00:42:21.354115655 +0000
 @@ -7,32 +7,40 @@
      input          lane_stop,
      input          frame_start,
@@ -355,7 +355,7 @@ diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
      assign read_sample = valid ? half : 16'd0;
 diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 --- a/rtl/cmb_slip.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip.v	2026-12-22 22:06:13.712284629 +0000
++++ b/rtl/cmb_slip.v	2026-12-23 00:42:21.354233546 +0000
 @@ -0,0 +1,196 @@
 +module cmb_slip #(
 +    parameter NUM_MACS = 6,
@@ -555,7 +555,7 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +endmodule
 diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 --- a/rtl/cmb_slip_measure.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip_measure.v	2026-12-22 22:06:13.712334072 +0000
++++ b/rtl/cmb_slip_measure.v	2026-12-23 00:42:21.354375080 +0000
 @@ -0,0 +1,122 @@
 +module cmb_slip_measure #(
 +    parameter UNITS = 2,
@@ -680,8 +680,8 @@ diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 +
 +endmodule
 diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
---- a/rtl/cmb_tapline.v	2026-12-22 22:06:13.708263044 +0000
-+++ b/rtl/cmb_tapline.v	2026-12-22 22:06:13.712123548 +0000
+--- a/rtl/cmb_tapline.v	2026-12-23 00:42:21.349225996 +0000
++++ b/rtl/cmb_tapline.v	2026-12-23 00:42:21.354507458 +0000
 @@ -4,6 +4,9 @@
      input          rst_n,
      input          shift,
@@ -719,8 +719,8 @@ diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
      end
  
 diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
---- a/rtl/cmb_weight_bank.v	2026-12-22 22:06:13.708297188 +0000
-+++ b/rtl/cmb_weight_bank.v	2026-12-22 22:06:13.712169965 +0000
+--- a/rtl/cmb_weight_bank.v	2026-12-23 00:42:21.349257976 +0000
++++ b/rtl/cmb_weight_bank.v	2026-12-23 00:42:21.354714856 +0000
 @@ -19,6 +19,9 @@
      input   [8:0]   dither,
      input           carry_set,
@@ -811,8 +811,8 @@ diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
  
              always @(posedge clk)
 diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
---- a/rtl/echinacea.v	2026-12-22 22:06:13.708342223 +0000
-+++ b/rtl/echinacea.v	2026-12-22 22:06:13.712225398 +0000
+--- a/rtl/echinacea.v	2026-12-23 00:42:21.349298862 +0000
++++ b/rtl/echinacea.v	2026-12-23 00:42:21.354925620 +0000
 @@ -33,12 +33,15 @@
  
      localparam integer N = 48 / NUM_MACS;

@@ -1,5 +1,6 @@
---- a/tb/echinacea_tb.sv	2026-12-22 21:37:19.972896632 +0000
-+++ b/tb/echinacea_tb.sv	2026-12-22 22:06:03.458672489 +0000
+diff -ruN a/tb/echinacea_tb.sv b/tb/echinacea_tb.sv
+--- a/tb/echinacea_tb.sv	2026-12-23 00:42:19.182115235 +0000
++++ b/tb/echinacea_tb.sv	2026-12-23 00:42:19.187212051 +0000
 @@ -17,6 +17,7 @@
    localparam logic [11:0] A_COMMIT = 12'h008;
    localparam logic [11:0] A_INFO = 12'h00c;
@@ -133,7 +134,7 @@
      run_prog();
      prog = {ahb_wr(A_CONTROL, 32'h0), ahb_wr(A_RELOAD, 32'h0), ahb_wr(A_PARAM, 32'h0300_0105)};
      for (int a = 0; a < LANES; a++)
-@@ -1210,11 +1258,13 @@
+@@ -1213,11 +1261,13 @@
      where = "ahb: unmapped and reserved addresses";
      prog = {};
      foreach (unmapped[k]) begin
@@ -148,7 +149,7 @@
      prog.push_back(ahb_rd(A_CONTROL, 32'h0));
      prog.push_back(ahb_rd(A_RELOAD, 32'h0));
      prog.push_back(ahb_rd(A_PARAM, 32'h0300_0105));
-@@ -1272,6 +1322,11 @@
+@@ -1275,6 +1325,11 @@
      prog = {ahb_wr(A_COMMIT, 32'h1), ahb_rd(A_COMMIT, 32'h1), ahb_rd(A_PARAM, 32'h0800_0000),
              ahb_wr(A_PARAM, 32'h0700_0000, 1), ahb_rd(A_COMMIT, 32'h0), ahb_rd(A_PARAM, 32'h0700_0000)};
      run_prog();
@@ -160,7 +161,7 @@
      own_apply();
      own_stream(20, N);
      ant_idle(DRAIN);
-@@ -1495,6 +1550,8 @@
+@@ -1498,6 +1553,8 @@
              ahb_wr(A_CONTROL, 32'h0000_0821, 0, 0), ahb_rd(A_PARAM, 32'h0700_0000),
              ahb_rd(A_CONTROL, 32'h0000_0821), ahb_err(1'b0, A_STATUS), ahb_err(1'b0, A_WEIGHT),
              ahb_wr(A_COMMIT, 32'h1, 0, 0), ahb_rd(A_COMMIT, 32'h2)};
@@ -169,7 +170,7 @@
      run_prog();
      commit_wait(STOPPED_LIMIT);
      for (int k = 0; k < 10; k++) begin
-@@ -1556,6 +1613,39 @@
+@@ -1559,6 +1616,39 @@
      pulse_fabric_reset();
    endtask
  
@@ -209,7 +210,7 @@
    task automatic reset_fabric_directed();
      where = "reset_fabric: two lanes streaming";
      plan_delay[1] = 4;
-@@ -1921,6 +2011,7 @@
+@@ -1924,6 +2014,7 @@
    localparam int JOB_STREAM_60 = 4;
    localparam int JOB_SWEEP = 5;
    localparam int JOB_HELD_VALID = 6;
@@ -217,7 +218,7 @@
    int beside_job = JOB_NONE;
  
    task automatic run_beside(input int job);
-@@ -1941,6 +2032,7 @@
+@@ -1944,6 +2035,7 @@
          JOB_STREAM_60: own_stream(60, N);
          JOB_SWEEP: sweep_resume();
          JOB_HELD_VALID: held_valid();
@@ -225,7 +226,7 @@
          default: fail($sformatf("unknown background job %0d", beside_job));
        endcase
        beside_job = JOB_NONE;
-@@ -1952,9 +2044,12 @@
+@@ -1955,9 +2047,12 @@
    initial begin
      string test = "workload";
      string case_name;
@@ -238,7 +239,7 @@
  
      reset_both();
  
-@@ -1988,7 +2083,9 @@
+@@ -1991,7 +2086,9 @@
      if (outputs_checked == 0)
        fail("no combined output was checked");
      $display("%0d combined outputs and %0d AHB transfers checked", outputs_checked, transfers_seen);
