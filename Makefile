@@ -247,6 +247,7 @@ signoff-base:
 	grep -E '^(FAIL|ERROR) |^SIGNOFF' $(LOGS)/signoff.log; \
 	$(MAKE) scan-shift OUT=$(OUT) OWN=$(OUT)/own || status=1; \
 	$(MAKE) four-state OWN=$(OUT)/own || status=1; \
+	$(MAKE) check-pin-order OUT=$(OUT) || status=1; \
 	CHECK_ODB=$(OUT)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || status=1; \
 	grep -v '^\[INFO' $(LOGS)/check_floorplan_final.log; \
 	} > $(LOGS)/verdict.log 2>&1; \
@@ -265,6 +266,7 @@ signoff-slip:
 	$(MAKE) scan-shift OUT=$(SLIP_OUT) OWN=$(SLIP_OUT)/own || status=1; \
 	$(MAKE) four-state OWN=$(SLIP_OUT)/own RTL_FILES="$(SLIP_RTL)" || status=1; \
 	$(MAKE) slip-check-floorplan SLIP_OUT=$(SLIP_OUT) || status=1; \
+	$(MAKE) check-pin-order-slip SLIP_OUT=$(SLIP_OUT) || status=1; \
 	} > $(SLIP_OUT)/logs/verdict.log 2>&1; \
 	cat $(SLIP_OUT)/logs/verdict.log; \
 	exit $$status

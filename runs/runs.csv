@@ -88,3 +88,4 @@ t1,2026-12-22,bc9b297,place,-0.111,-1.840,0.016,,,,78968,51.2,shadow bank held u
 c1,2026-12-22,f7fac79,signoff,0.074,,-0.973,0.026,,0,81582,51.2,whole sign-off: FAIL with 27 passed; slack open (hclk 9 endpoints); electrical failed only on its stale pending row; record failed on h1's figures (renewed); IR 0.11 %; 155.4 mW; DRC and LVS clean; scan shift, four-state and floorplan check pass
 c2,2026-12-22,bc9b297,place,-0.102,-1.427,0.040,,,,,51.2,make signoff from an empty folder with the shadow bank held under the register port; weight write +0.581 ns; stopped with the session during global route
 c2,2026-12-22,bc9b297,cts,-0.390,-4.376,0.003,0.128,,,,51.2,global route not finished at the stop: its first repair pass read -1.106 ns before repair, worst at lane 9's formed_carry
+p2,2026-12-23,e1db624,place,-0.063,-0.341,0.023,,,,76213,51.6,register port reads its own copy of the DELAY registers (156 registers); copy placed under the port; weight write +0.575 ns; bank density 0.405 against 0.458

@@ -25,17 +25,18 @@ reason = "the final drop is placed in the outline and pins frozen with the base 
 
 # Cells of the synthesized netlist, buffers and ties aside, which is the
 # figure that the size check holds against the planned cells. The
-# requirement puts the final drop at about 8 % over the base, whose netlist
-# has 61,541 such cells, so 66,500. The first synthesis of the final drop
-# gave 68,832 (+11.8 %), because the specification's squarers and the
-# two-sample tap-line shift came to more than the requirement's estimate.
-# The goal allows "about" up to 13 % (69,500); the figure is neither padded
-# nor cut to meet it. The placed counts (77,015 at placement and 82,921
-# after the tree and ECO in run h1) also count the fanout repair and the
-# clock trees, which placement makes anew.
+# requirement puts the final drop at about 8 % over the base. The
+# specification's squarers and the two-sample tap-line shift came to more
+# than that estimate, and the goal allows "about" up to 13 % over the base's
+# figure. The base has 61,975 such cells since the register port's read copy
+# (run d1), so the cap is 70,000. The final drop's synthesis gave 68,832
+# cells against 61,541 before that copy (+11.8 %) and 69,750 against 61,975
+# with it (+12.5 %, run d1). The figure is neither padded nor cut to meet the
+# goal. The placed counts also hold the fanout repair and the clock trees,
+# which placement makes anew.
 [[goal]]
 figure = "logic_cells"
-max = 69500
+max = 70000
 
 # Utilization is held to the specification's 56 % by the project's own
 # figure, the scan-replaced cell area and the SRAMs over the core at the
