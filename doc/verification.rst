@@ -153,8 +153,13 @@ run                content                                                      
                    Calls at delay 0 are refused, so LIMIT shows each call. The
                    hold-off is read at the 63rd and 64th pass after a call and
                    after a DELAY write with INTEGER unchanged. A slip down
-                   from delay 1 with the moved weights read back, and
-                   ``rst_n`` in the cycle before the pass start of a slip.
+                   from delay 1 with the moved weights read back. Lanes 4
+                   and 8 are then steered for the other two MAC groups. Lane
+                   8 repeats the two MARGIN cases with a Q magnitude of 10 on
+                   its outer taps and then on its inner taps, while lane 4
+                   calls for a slip with its SLIPMASK bit clear, and lane 4
+                   repeats the hold-off. Last, ``rst_n`` in the cycle before
+                   the pass start of a slip.
 ``slip_commit``    a slip pending when a commit writes DELAY with INTEGER       R22, R25, R27
                    unchanged, clears ADAPT_EN, SLIP_EN or SLIPMASK bit 0, or
                    disables the lane. Commits at the pass start of a refused
@@ -187,7 +192,8 @@ that sample sets the error sign of the other lanes one pass later, and the
 generator picks it to steer their weights at mu = 0. With the samples
 stopped, every update is zero and the weights hold still while the lane is
 measured. The largest tap energy just below FLOOR is 29, because 30 and 31
-are not sums of two squares.
+are not sums of two squares. Before it steers lanes 4 and 8, ``slip_measure``
+reloads their seeds and keeps lanes 5, 6, 7, 9, 10 and 11 as references.
 
 A commit in the stream (``K`` in a case) is written between a pass start and
 the next frame, which follows within 16 cycles of the last one. The copy is
@@ -217,8 +223,17 @@ On the base RTL the patched testbench passes the nine base runs with their
 base ``plusargs``, with the same output as before. The three slip runs fail
 there. ``slip_workload`` fails on the output of the pass at which its first
 slip is made, and ``slip_measure`` and ``slip_commit`` on the first SLIPCOUNT
-read, which the base answers at once. The final drop's runs have not been
-through sign-off, and their coverage and mutants are not run.
+read, which the base answers at once. On the patched copy, sign-off's
+bench, coverage and mutant checks pass (run so_slip_k2: twelve runs, 100 % of lines and 99.7 % of branches, mutants 30
+of 30 and 19 of 20). The one branch not reached is in ``cmb_slip`` line 132.
+One mutant survives: ``lane[10].tapline.hold`` stuck at 0 in the tap line's
+flags. A slip up is made only after a measure that found all six taps
+valid, and the reads after it are valid as well, so shifting the flags by
+two at a held slip up gives the same flags as the held line. No case that
+was tried (a slip up with a commit that disables the lane or writes DELAY, a
+slip down made and refused, a gap before the third frame, a lane disabled
+and enabled again) made it visible at the ports, and its equivalence proof
+did not finish, so it stays listed as a survivor.
 
 What the slip runs leave out: the window is reached at a NET of 8 only, not
 of -8. The refusal at delay 511 follows a slip up to it, and the refusal at

@@ -89,3 +89,4 @@ c1,2026-12-22,f7fac79,signoff,0.074,,-0.973,0.026,,0,81582,51.2,whole sign-off: 
 c2,2026-12-22,bc9b297,place,-0.102,-1.427,0.040,,,,,51.2,make signoff from an empty folder with the shadow bank held under the register port; weight write +0.581 ns; stopped with the session during global route
 c2,2026-12-22,bc9b297,cts,-0.390,-4.376,0.003,0.128,,,,51.2,global route not finished at the stop: its first repair pass read -1.106 ns before repair, worst at lane 9's formed_carry
 p2,2026-12-23,e1db624,place,-0.063,-0.341,0.023,,,,76213,51.6,register port reads its own copy of the DELAY registers (156 registers); copy placed under the port; weight write +0.575 ns; bank density 0.405 against 0.458
+so_slip_k2,2026-12-23,,function,,,,,,,,,final drop on the patched copy: bench 12 runs pass; lines 100 % branches 99.7 %; mutants 30 of 30 and 19 of 20; survivor lane[10].tapline.hold stuck at 0 (listed); cases steer lanes 4 and 8 for MAC groups 1 and 2

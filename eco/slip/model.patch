@@ -1,8 +1,7 @@
 diff --git a/model/README.rst b/model/README.rst
-index 03405c7..7fbc934 100644
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -20,6 +20,18 @@ the sample-domain reset. ``Combiner(num_macs)`` accepts 6, 8 or 12, which
+@@ -20,6 +20,18 @@ the sample-domain reset. ``Combiner(num_
  only sets N. Internal widths are asserted on every pass (20 bits for a lane
  sum, 24 bits for the array sum, 37 bits for an error).
  
@@ -36,19 +35,19 @@ index 03405c7..7fbc934 100644
  
  Test cases
  ----------
-@@ -41,8 +57,9 @@ seeds, so the files are the same on every run. From the repository root::
+@@ -41,8 +57,9 @@ seeds, so the files are the same on ever
    python3 model/make_cases.py
  
  The files are generated and are not edited by hand. Each case stays below
 -20,000 ``clk`` cycles of input, and the generator stops with an assertion if a
 -case loses the property it was built for.
-+25,000 ``clk`` cycles of input, and the generator stops with an assertion if a
++30,000 ``clk`` cycles of input, and the generator stops with an assertion if a
 +case loses the property it was built for. The slip cases take about 10 s to
 +generate, most of it in their steering.
  
  =========== ==================================================================
  case        content
-@@ -66,6 +83,49 @@ reset       a sample-domain reset with outputs in flight, bank writes,
+@@ -66,6 +83,54 @@ reset       a sample-domain reset with o
              commits and refused reads during it, and the stream after release
  =========== ==================================================================
  
@@ -73,7 +72,12 @@ index 03405c7..7fbc934 100644
 +              32, at an outer energy of the inner plus 16 and plus 17, with
 +              equal outer taps, and with the two responses of the review at
 +              0 and 45 degrees. The hold-off after a call and after a DELAY
-+              write with INTEGER unchanged, a slip down from delay 1, and
++              write with INTEGER unchanged, and a slip down from delay 1.
++              Then lanes 4 and 8 are reloaded and steered. Lane 8 is
++              measured at an outer energy of the inner plus 16 and plus 17
++              with Q magnitudes of 10 on its outer and then its inner taps,
++              while lane 4 calls for a slip with its SLIPMASK bit clear.
++              Lane 4 is then measured alone, with its hold-off. Last,
 +              ``rst_n`` in the cycle before the pass start of a slip.
 +slip_commit   Lane 0 with a slip pending when a commit writes DELAY with
 +              INTEGER unchanged, clears ADAPT_EN, SLIP_EN or its SLIPMASK bit,
@@ -84,21 +88,21 @@ index 03405c7..7fbc934 100644
 +============= ================================================================
 +
 +The slip cases shape a lane's weights through its error sign. The reference
-+lanes (4 to 11, and 4, 5, 6, 8 and 9 in ``slip_workload``) take one
-+full-scale sample, their tap 1 grows to the weight limit at a gain of 4095,
-+and the sign of their sample then sets the error sign of a steered lane one
-+pass later. The generator picks that sign and the steered lanes'
-+samples at mu = 0 so that each weight reaches the window of six-bit
-+magnitudes that its target energy needs. Once the tap lines hold only zero
-+samples, every error sign and every update step is zero, so a lane can be
-+measured on the same weights for as many passes as a case needs. Energies of
-+30 and 31 are not sums of two squares, so 29 is the largest energy below
-+FLOOR that a tap can have.
++lanes (4 to 11, 4, 5, 6, 8 and 9 in ``slip_workload``, and 5, 6, 7, 9, 10 and
++11 once ``slip_measure`` steers lanes 4 and 8) take one full-scale sample,
++their tap 1 grows to the weight limit at a gain of 4095, and the sign of their
++sample then sets the error sign of a steered lane one pass later. The
++generator picks that sign and the steered lanes' samples at mu = 0 so that
++each weight reaches the window of six-bit magnitudes that its target energy
++needs. Once the tap lines hold only zero samples, every error sign and every
++update step is zero, so a lane can be measured on the same weights for as many
++passes as a case needs. Energies of 30 and 31 are not sums of two squares, so
++29 is the largest energy below FLOOR that a tap can have.
 +
  Each line of a case file is one command, with numbers in hexadecimal except
  cycle counts:
  
-@@ -82,8 +142,21 @@ line                    meaning
+@@ -82,8 +147,21 @@ line                    meaning
  ``R A D``               register read, OKAY with data D
  ``E A``                 register read with an ERROR response
  ``X``, ``Z``            assert and release ``rst_n``
@@ -120,7 +124,7 @@ index 03405c7..7fbc934 100644
  After every line other than S and I, the testbench keeps ``ant_valid`` low
  for at least 4N + 24 cycles before the next S line. Commits and reads are
  therefore served between passes, and the model assumes this.
-@@ -96,6 +169,9 @@ pass start and the fixed output latency. It does not model the AHB-Lite
+@@ -96,6 +174,9 @@ pass start and the fixed output latency.
  protocol (wait states, the two-cycle ERROR, access sizes), the crossings and
  their synchronizer delays, or a fabric reset. A commit made while frames
  arrive is applied at the pass start already due, but the interface leaves
@@ -134,7 +138,6 @@ index 03405c7..7fbc934 100644
 +reset are kept but never checked, because the lane counts keep them out of
 +every pass.
 diff --git a/model/cmb_model.py b/model/cmb_model.py
-index 8317290..e4ac2c0 100644
 --- a/model/cmb_model.py
 +++ b/model/cmb_model.py
 @@ -11,12 +11,19 @@ WEIGHT_MAX = 130943
@@ -283,14 +286,14 @@ index 8317290..e4ac2c0 100644
 +            slip = self.pending[lane]
 +            if slip is None or slip[0] != index:
 +                self.line[lane] = [value] + self.line[lane][:-1]
-                 self.line_valid[lane] = [valid] + self.line_valid[lane][:-1]
++                self.line_valid[lane] = [valid] + self.line_valid[lane][:-1]
 +                continue
 +            self.pending[lane] = None
 +            direction = slip[1]
 +            if not self._slip_allowed(lane, direction):
 +                self.limit[lane] = 1
 +                self.line[lane] = [value] + self.line[lane][:-1]
-+                self.line_valid[lane] = [valid] + self.line_valid[lane][:-1]
+                 self.line_valid[lane] = [valid] + self.line_valid[lane][:-1]
 +                self._event("refused", index, lane, direction)
 +                continue
 +            weights = self.weights[lane]
@@ -431,7 +434,6 @@ index 8317290..e4ac2c0 100644
          lane, tap, part = offset // 32, (offset % 32) // 8, (offset % 8) // 4
          return self.weights[lane][tap][part] & 0xFFFFFFFF
 diff --git a/model/make_cases.py b/model/make_cases.py
-index e800565..b2f74ec 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -13,8 +13,9 @@ import cmb_model as cmb
@@ -439,7 +441,7 @@ index e800565..b2f74ec 100644
  CASES = os.path.join(ROOT, "tests", "cases")
  SEED = 7411
 -CYCLE_LIMIT = 20000
-+CYCLE_LIMIT = 25000
++CYCLE_LIMIT = 30000
  SETTLE = 40
 +STREAM_COMMIT_GAP = 16
  ALL = 0xFFF
@@ -535,7 +537,7 @@ index e800565..b2f74ec 100644
      rng = case.rng
      signal = Tones(rng, 2, 30.0)
  
-@@ -458,8 +486,550 @@ def reset():
+@@ -458,8 +486,603 @@ def reset():
      return case
  
  
@@ -818,6 +820,59 @@ index e800565..b2f74ec 100644
 +    case.read_weights([0])
 +    case.read(cmb.CONTROL)
 +    case.read(cmb.SLIPMASK)
++
++    # lanes 4 and 8 leave the references for the first lanes of the other
++    # two MAC groups, and start again from their seeds
++    case.note("lanes 4 and 8 reloaded and steered, lane 0 held")
++    case.write(cmb.RELOAD, 0x110)
++    case.commit()
++    steer = Steer(case, (0, 4, 8), (5, 6, 7, 9, 10, 11))
++    slip_counts = (cmb.SLIPCOUNT + 4 * 4, cmb.SLIPCOUNT + 4 * 8)
++
++    # a Q magnitude of 10 sets bit 3 and clears bit 0 of its squarer input
++    def measure_pair(title, targets, expected):
++        steer.aim(8, targets)
++        steer.settle()
++        energy = [cmb.tap_energy(weight) for weight in case.model.weights[8]]
++        case.note(f"{title}: tap energies of lane 8 {energy}")
++        start = len(case.model.events)
++        case.write(cmb.CONTROL, control | SLIP_ENABLE)
++        case.commit()
++        steer.quiet(6)
++        for address in slip_counts:
++            case.read(address)
++        case.write(cmb.CONTROL, control)
++        case.commit()
++        calls = [event[2:] for event in slip_events(case, start, ("called",))]
++        assert calls == ([(8, expected)] if expected else []), (title, energy, calls)
++
++    case.write(cmb.SLIPMASK, 0x100)
++    steer.aim(4, [(6, 6), (0, 0), (0, 0), (0, 0)])
++    measure_pair("lane 8 outer energy equal to inner plus MARGIN, lane 4 masked",
++                 [(0, 10), (4, 0), (13, 0), (1, 10)], 0)
++    measure_pair("lane 8 outer energy one above inner plus MARGIN, lane 4 masked",
++                 [(15, 0), (0, 10), (3, 10), (1, 0)], -1)
++
++    case.note("lane 4 called for, then held off")
++    start = len(case.model.events)
++    case.write(cmb.SLIPMASK, 0x010)
++    case.write(cmb.CONTROL, control | SLIP_ENABLE)
++    case.commit()
++    first = case.model.frame_index
++    steer.quiet(4)
++    case.read(slip_counts[0])
++    steer.quiet(cmb.HOLDOFF - 1)
++    case.read(slip_counts[0])
++    steer.quiet(1)
++    case.read(slip_counts[0])
++    case.write(cmb.CONTROL, control)
++    case.write(cmb.SLIPMASK, 0x001)
++    case.commit()
++    assert [event[:3] for event in slip_events(case, start, ("called", "held", "refused"))] == [
++        ("called", first, 4), ("refused", first + 3, 4), ("held", first + cmb.HOLDOFF - 1, 4),
++        ("called", first + cmb.HOLDOFF, 4), ("refused", first + cmb.HOLDOFF + 3, 4)]
++    steer.targets[4] = None
++    steer.targets[8] = None
 +
 +    # the reset falls in the cycle before the pass start at which the slip is made
 +    case.note("sample-domain reset just before the pass start of a slip")
