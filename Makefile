@@ -31,6 +31,7 @@ GROUTE_SETTINGS := $(COMMON_SETTINGS) ANTENNA_CELL ANTENNA_MARGIN ROUTING_LAYERS
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_MAX_SLEW EXTRACTION_SCALE LAYER_RC
 ROUTE_SETTINGS := $(COMMON_SETTINGS) ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
 ECO_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC ECO_SETUP_MARGIN REPAIR_MAX_SLEW ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS ECO_HOLD_MARGIN ECO_ROUNDS
+FIX_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC FIX_SETUP_MARGIN FIX_ROUNDS ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
 FINISH_SETTINGS := $(COMMON_SETTINGS) IMAGE_WIDTH GDS_FILES GDS_ALLOW_EMPTY
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(LIB_SLOW)
@@ -46,9 +47,11 @@ GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/layer_rc.tc
 ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl flow/antenna_rounds.tcl
 ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-FINISH_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
+FIX_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/eco_fix.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/timing_report.tcl \
+	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+FINISH_INPUTS := $(OUT)/6_fix.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 
-.PHONY: all synth floorplan place cts groute route eco finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff signoff-base signoff-slip clean FORCE
+.PHONY: all synth floorplan place cts groute route eco fix finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff signoff-base signoff-slip clean FORCE
 all: place
 
 synth: $(OUT)/synth.v
@@ -58,6 +61,7 @@ cts: $(OUT)/4_cts.odb
 groute: $(OUT)/5_1_groute.odb
 route: $(OUT)/5_2_route.odb
 eco: $(OUT)/6_eco.odb
+fix: $(OUT)/6_fix.odb
 finish: $(OUT)/6_final.gds
 
 # stage stamps
@@ -90,7 +94,10 @@ $(STAMPS)/route.md5: FORCE $(OUT)/5_1_groute.odb
 $(STAMPS)/eco.md5: FORCE $(OUT)/5_2_route.odb
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
 
-$(STAMPS)/finish.md5: FORCE $(OUT)/6_eco.odb
+$(STAMPS)/fix.md5: FORCE $(OUT)/6_eco.odb
+	$(call stamp,$(FIX_INPUTS),$(FIX_SETTINGS))
+
+$(STAMPS)/finish.md5: FORCE $(OUT)/6_fix.odb
 	$(call stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
 # synthesis
@@ -132,6 +139,13 @@ $(OUT)/5_2_route.odb: $(STAMPS)/route.md5
 $(OUT)/6_eco.odb: $(STAMPS)/eco.md5
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -n 20 $(LOGS)/6_eco.log; exit 1; }
 	@cat $(OUT)/reports/route_timing.rpt $(OUT)/reports/eco_timing.rpt
+
+# last setup misses by sizing on the routed database, routed again along
+# its guides
+$(OUT)/6_fix.odb: $(STAMPS)/fix.md5
+	$(OPENROAD) flow/eco_fix.tcl > $(LOGS)/6_fix.log 2>&1 || { tail -n 20 $(LOGS)/6_fix.log; exit 1; }
+	@grep -E '^(ECO fix|cells resized)' $(LOGS)/6_fix.log
+	@cat $(OUT)/reports/fix_timing.rpt
 
 # final database, DEF, netlist and GDS
 # The layer technology file names its LEF files relative to the DEF's

@@ -140,6 +140,11 @@ ECO_SETUP_MARGIN := 0.3
 # Repair and route rounds of the ECO stage at most. A round is made only
 # while setup or hold still fails on the last extraction.
 ECO_ROUNDS := 2
+# Setup margin and rounds of the last sizing on the routed database. The
+# route along the kept guides took 0.063 ns from the sizing's estimate in run
+# d1f (+0.035 ns estimated, -0.028 ns routed at a margin of 0.05 ns).
+FIX_SETUP_MARGIN := 0.1
+FIX_ROUNDS := 2
 # The second route took 0.083 ns of hold from three scan paths at the fast
 # corner in run base-gate (-0.033 ns at sign-off after a 0.05 ns repair).
 ECO_HOLD_MARGIN := 0.12
