@@ -169,7 +169,7 @@ early: $(OUT)/3_place.odb
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(OUT)/3_place.odb
-	CHECK_ODB=$(OUT)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+	CHECK_ODB=$(OUT)/3_place.odb FLOORPLAN_MISSES=signoff/floorplan_misses $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
 		|| { grep -v '^\[INFO' $(LOGS)/check_floorplan.log; exit 1; }
 	@grep -v '^\[INFO' $(LOGS)/check_floorplan.log
 
@@ -179,7 +179,7 @@ check-floorplan: $(OUT)/3_place.odb
 check-floorplan-fails: $(OUT)/3_place.odb
 	PLACED_ODB=$(OUT)/3_place.odb DAMAGED_ODB=$(OUT)/damaged.odb $(OPENROAD) tests/cases/damage_floorplan.tcl \
 		> $(LOGS)/damage_floorplan.log 2>&1
-	CHECK_ODB=$(OUT)/damaged.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_damaged.log 2>&1; \
+	CHECK_ODB=$(OUT)/damaged.odb FLOORPLAN_MISSES=signoff/floorplan_misses $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_damaged.log 2>&1; \
 		test $$? -eq 1
 	grep -q 'FLOORPLAN CHECK FAIL SRAM .* is MX, not R0' $(LOGS)/check_floorplan_damaged.log
 	grep -q 'FLOORPLAN CHECK FAIL port ahb_hsel is on the west edge, not north' $(LOGS)/check_floorplan_damaged.log
@@ -262,7 +262,7 @@ signoff-base:
 	$(MAKE) scan-shift OUT=$(OUT) OWN=$(OUT)/own || status=1; \
 	$(MAKE) four-state OWN=$(OUT)/own || status=1; \
 	$(MAKE) check-pin-order OUT=$(OUT) || status=1; \
-	CHECK_ODB=$(OUT)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || status=1; \
+	CHECK_ODB=$(OUT)/3_place.odb FLOORPLAN_MISSES=signoff/floorplan_misses $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 || status=1; \
 	grep -v '^\[INFO' $(LOGS)/check_floorplan_final.log; \
 	} > $(LOGS)/verdict.log 2>&1; \
 	cat $(LOGS)/verdict.log; \

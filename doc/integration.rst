@@ -375,17 +375,18 @@ been produced.
 State and gaps
 --------------
 
-The base is not signed off. Run ``c1`` ended with setup open on 9 ``hclk``
-endpoints (-0.973 ns at the slow corner), all in the register port's read of
-the DELAY registers. The changes made for it since (specification, section
-RTL freeze) have not been routed or signed off. Apart from that miss, ``c1``
-met timing in both modes at all three corners, the electrical limits, the
-IR-drop limit, DRC and LVS. DRC checked the SRAMs as black boxes.
+Neither revision is signed off. The base's register-port miss of run ``c1``
+is closed by the read copy of the DELAY registers (specification, section
+RTL freeze): in run ``d1`` ``hclk`` setup is met at sign-off (+0.107 ns at
+the slow corner). Setup on ``clk`` is still open by a few tens of
+picoseconds after the fix stage (run ``d1f``). The final drop was laid out
+in the same outline and pins in run ``d1``, and its sign-off is given in
+*Final drop: effect on timing and utilization*. Figures that name ``c1`` are
+from that run. Runs ``d1`` and ``d1f`` measured them again, and their
+figures are in the run table.
 
 The following are not characterized:
 
-* the final drop's layout, timing, power and IR drop, because no run has
-  laid it out yet,
 * power at the slow and fast corners, and dynamic IR drop,
 * the skew that the chip may add between ``clk`` and ``hclk`` at the pins in
   ``shift``, beyond the hold margin above,

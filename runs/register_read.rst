@@ -55,4 +55,10 @@ cells placed                74,516        78,968        76,213
 utilization, own figure     51.2 %        51.2 %        51.6 %
 =========================== ============= ============= =============
 
-The routed and signed-off figures of this change come from run d1 below.
+In run d1 (``make signoff`` at 6a2d9a7) the ``hclk`` class is gone:
+``hclk`` setup was +0.010 ns at global route, +0.076 ns after detailed
+routing and +0.107 ns at sign-off (func, slow), against -0.973 ns in c1. The
+worst ``hclk`` path has 1.96 ns to spare at the typical corner. The
+read copy raises the project's utilization figure from 51.2 % to 51.6 %,
+which the floorplan check holds to 51 +-0.5 % and reports as failed
+(51.61 %).

@@ -90,3 +90,15 @@ c2,2026-12-22,bc9b297,place,-0.102,-1.427,0.040,,,,,51.2,make signoff from an em
 c2,2026-12-22,bc9b297,cts,-0.390,-4.376,0.003,0.128,,,,51.2,global route not finished at the stop: its first repair pass read -1.106 ns before repair, worst at lane 9's formed_carry
 p2,2026-12-23,e1db624,place,-0.063,-0.341,0.023,,,,76213,51.6,register port reads its own copy of the DELAY registers (156 registers); copy placed under the port; weight write +0.575 ns; bank density 0.405 against 0.458
 so_slip_k2,2026-12-23,,function,,,,,,,,,final drop on the patched copy: bench 12 runs pass; lines 100 % branches 99.7 %; mutants 30 of 30 and 19 of 20; survivor lane[10].tapline.hold stuck at 0 (listed); cases steer lanes 4 and 8 for MAC groups 1 and 2
+d1,2026-12-23,6a2d9a7,place,-0.175,-3.015,0.041,,,,75992,51.6,make signoff of both revisions side by side at 7 threads each; weight write +0.523 ns; bank density 0.402 against 0.457
+d1,2026-12-23,6a2d9a7,cts,-0.153,-0.739,0.004,0.049,,,81105,51.6,clk arrival spread 0.330 ns; 3076 clock buffers
+d1,2026-12-23,6a2d9a7,groute,-0.467,-18.869,0.010,0.051,0,,81494,51.6,no overflow; worst from combiner.antenna_done (channel-0 tree) into the LMS error stage
+d1,2026-12-23,6a2d9a7,route,-0.157,-0.184,0.076,0.017,,0,81494,51.6,no router violation
+d1,2026-12-23,6a2d9a7,signoff,-0.105,-0.496,0.107,0.107,,0,85542,51.6,FAIL with 28 passed: slack open (11 clk endpoints after the ECO's two whole reroutes) and record; IR 0.13 %; 156.3 mW; DRC and LVS clean; scan shift and four-state pass; floorplan check fails (utilization 51.61 % against 51 +-0.5 %; one capture register 56.1 um from its pin)
+d1_slip,2026-12-23,6a2d9a7,place,-0.034,-0.135,0.009,,,,86425,54.8,final drop beside d1; weight write +0.561 ns; bank density 0.438 against 0.505
+d1_slip,2026-12-23,6a2d9a7,cts,-0.103,-0.575,0.002,0.050,,,91576,54.8,clk arrival spread 0.367 ns; 3201 clock buffers
+d1_slip,2026-12-23,6a2d9a7,groute,-0.660,-27.203,-0.003,0.050,0,,92020,54.8,no overflow
+d1_slip,2026-12-23,6a2d9a7,route,-0.620,-17.711,0.086,0.020,,0,92020,54.8,worst from cdc.ignore_count through the slip decision into the form stage
+d1_slip,2026-12-23,6a2d9a7,eco,,,,,2,,,54.8,ECO stage stopped: its new global route left 2 gcells over capacity (GRT-0116) after 950 hold buffers; sign-off then had no database
+d1s,2026-12-23,b4f2de3,eco,,,,,,,,54.8,ECO stage again from d1's route with -allow_congestion: detailed routing stopped at once (DRT-0352 input route guides are congested)
+d1f,2026-12-23,ffbb528,signoff,-0.066,-0.113,0.147,0.106,,0,85550,51.6,d1's ECO database through the fix stage (two sizing rounds routed along the kept guides; 23 cells resized) and the finish stage; FAIL with 28 passed: slack open (3 endpoints from combiner.antenna_done[1]) and record (renewed); IR 0.13 %; 156.3 mW; DRC and LVS clean

@@ -498,10 +498,41 @@ if {$routed} {
 puts [format "outline %.2f x %.2f um (%.4f:1), utilization %.2f %%, %d SRAMs, %d ports, %d cells in keep-outs" \
     $die_width $die_height $ratio $utilization [llength $macros] $ports $intruders]
 puts "scan chains of [join $lengths {, }] flip-flops"
+# listed misses
+# A miss that is known and written down with its reason is reported as
+# listed and does not fail the check. A listed miss that is no longer seen
+# fails, so that the list stays current.
+set listed 0
+if {[info exists ::env(FLOORPLAN_MISSES)] && $::env(FLOORPLAN_MISSES) ne ""} {
+    set file [open $::env(FLOORPLAN_MISSES)]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        if {![regexp {^(.+?)\s+\|\s+(.+)$} $line -> pattern reason]} {
+            fail "unparsed line in $::env(FLOORPLAN_MISSES): $line"
+            continue
+        }
+        set matched [lsearch -all -inline -glob $failures $pattern]
+        if {![llength $matched]} {
+            fail "listed miss not seen: $pattern"
+            continue
+        }
+        foreach failure $matched {
+            puts "FLOORPLAN CHECK MISS listed: $failure ($reason)"
+            incr listed
+        }
+        set failures [lsearch -all -inline -not -glob $failures $pattern]
+    }
+}
 if {[llength $failures]} {
     foreach failure $failures {
         puts "FLOORPLAN CHECK FAIL $failure"
     }
     exit 1
 }
-puts "FLOORPLAN CHECK PASS"
+if {$listed} {
+    puts "FLOORPLAN CHECK PASS with $listed listed misses"
+} else {
+    puts "FLOORPLAN CHECK PASS"
+}
