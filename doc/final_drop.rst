@@ -86,27 +86,26 @@ the final drop's detailed route through the fix stage with no ECO round and
 signed it off. Its figures therefore carry no ECO repair, which the base's
 have.
 
-============================================ ============== ==============
-figure (func)                                base (d1f)     final drop
-                                                            (d1s2)
-============================================ ============== ==============
-``clk`` setup WNS / TNS, slow                -0.066 / -0.113 SLIP_CLK_SLOW
-``clk`` setup WNS, typ                       +1.631         SLIP_CLK_TYP
-``clk`` setup WNS, fast                      +2.418         SLIP_CLK_FAST
-``hclk`` setup WNS, slow                     +0.147         SLIP_HCLK_SLOW
-``hclk`` setup WNS, typ                      +1.941         SLIP_HCLK_TYP
-hold WNS, fast (both clocks)                 +0.106         SLIP_HOLD_FAST
-setup endpoints missing, slow                3 of 20,158    52 of 21,582
-cells placed, sign-off's count               85,550         SLIP_PLACED
-utilization, sign-off's placed figure        62.2 %         SLIP_UTIL
-power at the workload, typical               156.3 mW       SLIP_POWER
-static IR drop, worse rail                   0.13 %         SLIP_IR
-SRAM pin slew                                met            2 pins over
-verdict                                      SIGNOFF FAIL   SLIP_VERDICT
-============================================ ============== ==============
+======================================== ==================== ====================
+figure (func)                            base (d1f)           final drop (d1s2)
+======================================== ==================== ====================
+``clk`` setup WNS / TNS, slow            -0.066 / -0.113 ns   -0.591 / -11.214 ns
+``clk`` setup WNS, typ                   +1.631 ns            +1.612 ns
+``clk`` setup WNS, fast                  +2.418 ns            +2.445 ns
+``hclk`` setup WNS, slow                 +0.147 ns            +0.122 ns
+``hclk`` setup WNS, typ                  +1.941 ns            +1.958 ns
+hold WNS, fast (both clocks)             +0.106 ns            +0.018 ns
+setup endpoints missing, slow            3 of 20,158          52 of 21,582
+cells placed, sign-off's count           85,550               94,393
+utilization, sign-off's placed figure    62.2 %               65.4 %
+power at the workload, typical           156.3 mW             162.0 mW
+static IR drop, worse rail               0.13 %               0.12 %
+SRAM pin slew                            met                  2 pins over
+verdict                                  SIGNOFF FAIL         SIGNOFF FAIL
+======================================== ==================== ====================
 
 The final drop's worst paths are those of detailed routing, less what
-sizing could take, and all end in the form stage of a weight bank. The two
+sizing could take, and the worst end in the form stage of a weight bank. The two
 SRAM input pins over their slew limit (``lane[11].ring.ram.macro/A_WEN`` at
 1.091 ns, ``lane[4].ring.ram.macro/A_BM[31]`` at 0.640 ns, against
 0.595 ns) are on nets that the ECO stage repairs to 75 % of the macro's
@@ -114,3 +113,14 @@ limits, and that repair did not run. Both revisions pass the pin-order
 check on their routed databases with the same 347 pins, and the final
 drop's sign-off found outline, pins and pin order unchanged from the base's
 floorplan (frozen).
+
+Both sign-offs ended in SIGNOFF FAIL with 28 checks passed. The base has
+setup open, and record failed on older figures. The final drop has setup
+and the SRAM pin slew open, and record failed because no figures of it were
+recorded yet (recorded from d1s2 since). The final drop passes frozen
+(outline, pins and pin order against the base's floorplan), goals (69,750
+logic cells against 70,000, utilization), DRC, LVS, IR drop and power, and
+its own checks: scan shift on its final netlist, four-state on its RTL, the
+floorplan check with its 56 % cap and the pin order. Power at the
+workload rises by 5.7 mW (3.6 %) with the slip's logic. Hold at the fast corner is thinner in the final
+drop (+0.018 ns) because it has no ECO hold repair.

@@ -102,3 +102,4 @@ d1_slip,2026-12-23,6a2d9a7,route,-0.620,-17.711,0.086,0.020,,0,92020,54.8,worst 
 d1_slip,2026-12-23,6a2d9a7,eco,,,,,2,,,54.8,ECO stage stopped: its new global route left 2 gcells over capacity (GRT-0116) after 950 hold buffers; sign-off then had no database
 d1s,2026-12-23,b4f2de3,eco,,,,,,,,54.8,ECO stage again from d1's route with -allow_congestion: detailed routing stopped at once (DRT-0352 input route guides are congested)
 d1f,2026-12-23,ffbb528,signoff,-0.066,-0.113,0.147,0.106,,0,85550,51.6,d1's ECO database through the fix stage (two sizing rounds routed along the kept guides; 23 cells resized) and the finish stage; FAIL with 28 passed: slack open (3 endpoints from combiner.antenna_done[1]) and record (renewed); IR 0.13 %; 156.3 mW; DRC and LVS clean
+d1s2,2026-12-23,ffbb528,signoff,-0.591,-11.214,0.122,0.018,,0,94393,54.8,final drop: d1's detailed route through the fix stage with ECO_ROUNDS=0 (two sizing rounds; 90 cells resized); FAIL with 28 passed: slack, electrical (2 SRAM pin slews) and record (no rows yet; recorded since); frozen, goals, DRC, LVS pass; scan shift, four-state, floorplan check (56 % cap) and pin order pass

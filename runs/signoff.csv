@@ -14,3 +14,17 @@ echinacea,setup_slack_ns,-0.066167
 echinacea,synth_cells,62033
 echinacea,timed_endpoints,48677
 echinacea,wire_length_um,4.77464e+06
+echinacea_slip,bench_sample_cycles,8
+echinacea_slip,cell_area_um2,1.57017e+06
+echinacea_slip,core_area_um2,3.30695e+06
+echinacea_slip,die_area_um2,3.38864e+06
+echinacea_slip,excepted_endpoints,9530
+echinacea_slip,exceptions,13
+echinacea_slip,hold_slack_ns,0.017648
+echinacea_slip,max_delays_ns,19
+echinacea_slip,period_ns,7.142
+echinacea_slip,power_mw,161.959
+echinacea_slip,setup_slack_ns,-0.591072
+echinacea_slip,synth_cells,69808
+echinacea_slip,timed_endpoints,52579
+echinacea_slip,wire_length_um,5.14299e+06

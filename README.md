@@ -21,7 +21,7 @@ ImageMagick's `convert`.
 
 | version | commit | run | `echinacea` | `echinacea_slip` |
 |---|---|---|---|---|
-| 1.0 | RELCOMMIT | d1 (`make signoff` of both revisions at 6a2d9a7), with d1f and d1s2 | not signed off: SIGNOFF FAIL, slack open (-0.066 ns on 3 endpoints in d1f) and record; floorplan check fails | not signed off: SLIP_VERDICT |
+| 1.0 | RELCOMMIT | d1 (`make signoff` of both revisions at 6a2d9a7), with d1f and d1s2 | not signed off: SIGNOFF FAIL, slack open (-0.066 ns on 3 endpoints in d1f) and record; floorplan check fails on one capture register in d1 | not signed off: SIGNOFF FAIL in d1s2, setup open (-0.591 ns on 52 endpoints) and SRAM-pin slew; own checks pass |
 
 Release 1.0 is the state of both revisions as delivered for integration:
 views, pin order and integration notes. Neither revision is signed off, and
@@ -71,20 +71,23 @@ the comparison with the base, are in `doc/final_drop.rst`.
 
 Neither revision is signed off.
 
-The base ended run d1 in SIGNOFF FAIL with 28 checks passed: setup was
-open on 11 `clk` endpoints (-0.105 ns at the slow corner) after the ECO
-stage's two whole reroutes, and record failed on c1's figures. Run d1f took
-d1's ECO database through the new fix stage and signed it off again:
-SIGNOFF FAIL with 28 checks passed, slack open and record failed (renewed from d1f with `--record`). Setup is open on 3 endpoints (-0.066 ns), all from
+The base ended run d1 in SIGNOFF FAIL with 28 checks passed: setup was open
+on 11 `clk` endpoints (-0.105 ns at the slow corner) after the ECO stage's
+two whole reroutes, and record failed on c1's figures. Run d1f took d1's ECO
+database through the new fix stage and signed it off again: SIGNOFF FAIL
+with 28 checks passed, slack open and record failed (renewed from d1f with
+`--record`). Setup is open on 3 endpoints (-0.066 ns), all from
 `combiner.antenna_done[1]`, which the placer put in SRAM channel 0, so the
 channel's clock tree launches it about 0.2 ns after the LMS error stage that
 it feeds. `hclk` is met (+0.107 ns in d1, the read copy). Hold, removal and
 recovery, the electrical limits, IR drop, DRC, LVS, equivalence, scan shift
-and four-state pass. The project's floorplan check fails on d1's placed
-base twice: utilization 51.61 % against its 51 +-0.5 % (the read copy added
-0.4 points in the frozen outline), and one capture register
-(`lane[6].ring.capture[0]`) 56.1 um from its SRAM pin against 40 um. Both
-stay as listed misses.
+and four-state pass. The project's floorplan check fails on d1's placed base
+on one capture register (`lane[6].ring.capture[0]`, 56.1 um from its SRAM
+pin against 40 um), which stays a failing miss. Its utilization figure,
+51.61 % against its 51 +-0.5 %, is a listed miss
+(`signoff/floorplan_misses`): the read copy added 0.4 points in the frozen
+outline, and the check reports the miss with its reason and fails if it is
+no longer seen.
 
 The final drop was laid out in the base's outline and pins by the same
 scripts in d1. Its ECO stage could not route its repair: the new global
@@ -92,8 +95,10 @@ route left two gcells over capacity after 950 hold buffers (GRT-0116), and
 with congestion allowed (b4f2de3, run d1s) detailed routing refused the
 guides (DRT-0352). Run d1s2 took its detailed route through the fix stage
 with no ECO round (`ECO_ROUNDS=0`, a recovery setting of that run only) and
-signed it off: SLIP_D1S2_VERDICT. Setup is open at -0.591 ns on 52
-endpoints (the slip decision in the form stage), and two SRAM input pins
+signed it off: SIGNOFF FAIL with 28 checks passed (frozen, goals, DRC, LVS
+and IR drop among them) and its own checks passing (scan shift, four-state,
+floorplan check with its 56 % cap, pin order). Setup is open at -0.591 ns on
+52 endpoints (the slip decision in the form stage), and two SRAM input pins
 miss their slew limit because the ECO's SRAM-pin repair was skipped.
 `doc/final_drop.rst` compares the two revisions.
 
