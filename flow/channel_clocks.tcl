@@ -28,6 +28,12 @@ if {[llength $channels] != 3} {
 }
 
 # sinks moved to the channel nets
+# Registers named in CHANNEL_CLOCK_EXCLUDE stay on the main tree wherever
+# they stand. On the channel-0 net the combiner's antenna-done register
+# launched about 0.2 ns after the LMS error stage that it feeds, which set
+# the worst setup path of run d1f (-0.066 ns).
+set main_tree_names $::env(CHANNEL_CLOCK_EXCLUDE)
+set kept_on_main 0
 set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
 foreach port {clk hclk} {
     set root [[$block findBTerm $port] getNet]
@@ -37,10 +43,21 @@ foreach port {clk hclk} {
         set sinks {}
         foreach iterm [$root getITerms] {
             if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] x y
-            if {$x < $sram_east && $y >= $bottom && $y < $top} {
-                lappend sinks $iterm
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            if {$x >= $sram_east || $y < $bottom || $y >= $top} continue
+            set kept 0
+            foreach pattern $main_tree_names {
+                if {[string match $pattern [$inst getName]]} {
+                    set kept 1
+                    break
+                }
             }
+            if {$kept} {
+                incr kept_on_main
+                continue
+            }
+            lappend sinks $iterm
         }
         if {![llength $sinks]} continue
 
@@ -60,3 +77,4 @@ foreach port {clk hclk} {
         incr index
     }
 }
+puts "sinks in the channels kept on the main trees: $kept_on_main"

@@ -28,6 +28,7 @@ proc failing {corner delay} {
 # tried and failed (see the run record of the ECO stage).
 set spef_name 5_2_route
 set rounds 0
+set abandoned 0
 while {$rounds < $::env(ECO_ROUNDS)} {
     set setup_failing [expr {[failing slow max] + [failing fast max]}]
     set hold_failing [expr {[failing slow min] + [failing fast min]}]
@@ -93,10 +94,18 @@ while {$rounds < $::env(ECO_ROUNDS)} {
     foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    # The repair's buffers can leave a gcell or two over capacity, which the
-    # detailed router resolves (final drop in run d1: two gcells, overflow 1
-    # each, stopped the stage with GRT-0116).
-    global_route -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+    # The detailed router refuses guides with any overflow (DRT-0352). The
+    # final drop's repair in run d1 left two gcells at overflow 1, so such a
+    # round is given up and the database of the round before is kept.
+    set congestion $out/reports/eco_congestion.rpt
+    file delete $congestion
+    global_route -congestion_report_file $congestion -allow_congestion
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+        set abandoned $rounds
+        incr rounds -1
+        puts "round $abandoned given up: global route overflow after the repair, see $congestion"
+        break
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt]
@@ -121,6 +130,14 @@ if {$rounds == 0} {
     file copy -force $out/5_2_route.odb $out/6_eco.odb
 }
 
+# The design in memory is the given-up repair, so its figures are not
+# reported. The fix stage reports the kept database.
+if {$abandoned} {
+    set report [open $out/reports/eco_timing.rpt w]
+    puts $report "round $abandoned given up on global route overflow, [expr {$rounds ? "round $rounds" : "the routed database"}] kept"
+    close $report
+    exit
+}
 set stage eco
 source flow/timing_report.tcl
 source flow/clock_report.tcl

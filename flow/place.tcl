@@ -85,6 +85,7 @@ proc hold_in_row {inst row x} {
 }
 
 set held_at_pins {}
+set held_captures {}
 foreach ram [$block getInsts] {
     if {![[$ram getMaster] isBlock]} continue
     set box [$ram getBBox]
@@ -123,7 +124,7 @@ foreach ram [$block getInsts] {
                 error "[$ram getName]/$pin does not drive exactly one register"
             }
             hold_in_row [lindex $loads 0] [lindex $rows [expr {$bit % 2}]] [lindex [pin_center $iterm] 0]
-            lappend held_at_pins [lindex $loads 0]
+            lappend held_captures [lindex $loads 0]
         } elseif {[string match A_DIN* $pin]} {
             dict lappend data_nets $net [lindex [pin_center $iterm] 0]
         }
@@ -137,7 +138,7 @@ foreach ram [$block getInsts] {
         lappend held_at_pins [$driver getInst]
     }
 }
-puts "cells held at SRAM pin edges: [llength $held_at_pins]"
+puts "cells held at SRAM pin edges: [expr {[llength $held_captures] + [llength $held_at_pins]}]"
 
 # weight-bank density
 # Global placement fills every bin up to PLACE_DENSITY, and the weight banks
@@ -213,6 +214,11 @@ foreach inst [concat $held_copies $held_at_pins] {
     $inst setPlacementStatus PLACED
 }
 
+# The capture registers stay fixed until the placement is written. Released
+# here, legalization after repair moved one of them 34 um away from its pin
+# (run d1: 56.1 um against the floorplan check's 40 um). Held cells stand at
+# least 0.48 um apart, the most that a resize of a capture register adds.
+
 # scan chains by location
 source flow/scan.tcl
 source flow/ties.tcl
@@ -279,6 +285,9 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+foreach inst $held_captures {
+    $inst setPlacementStatus PLACED
+}
 write_db $out/3_place.odb
 write_def $out/3_place.def
 write_verilog $out/3_place.v

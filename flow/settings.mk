@@ -112,6 +112,12 @@ CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE := 100
 CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER := sg13g2_buf_16
+# Registers that never join a channel clock net. The combiner's frame step
+# drives the MAC array and the LMS error stage from wherever the placer puts
+# it. Keeping every east unit off the channel nets (577 registers in run d1)
+# took global route from -0.467 ns on 91 endpoints to -0.959 ns on 189 (run
+# c2 on d1's placement).
+CHANNEL_CLOCK_EXCLUDE := combiner.*
 SRAM_CLOCK_BUFFER := sg13g2_buf_4
 # first estimates for the SRAM tap choice, corrected from the timer
 SRAM_CLOCK_BUFFER_NS := 0.12

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
---- a/rtl/cmb_ahb_regs.v	2026-12-23 00:42:21.348669425 +0000
-+++ b/rtl/cmb_ahb_regs.v	2026-12-23 00:42:21.353298987 +0000
+--- a/rtl/cmb_ahb_regs.v	2026-12-23 06:31:31.169959432 +0000
++++ b/rtl/cmb_ahb_regs.v	2026-12-23 06:31:31.176978315 +0000
 @@ -18,6 +18,7 @@
      output reg          commit_req,
      output reg          read_req,
@@ -122,8 +122,8 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
          end
  
 diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
---- a/rtl/cmb_cdc.v	2026-12-23 00:42:21.348773018 +0000
-+++ b/rtl/cmb_cdc.v	2026-12-23 00:42:21.353567349 +0000
+--- a/rtl/cmb_cdc.v	2026-12-23 06:31:31.170071853 +0000
++++ b/rtl/cmb_cdc.v	2026-12-23 06:31:44.140202518 +0000
 @@ -8,6 +8,7 @@
      input               commit_req,
      input               read_req,
@@ -164,7 +164,37 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
  );
  
      wire commit_toggle;
-@@ -149,6 +156,7 @@
+@@ -50,6 +57,10 @@
+     reg sample_active;
+     reg fabric_reset_seen;
+     reg [3:0] ignore_count;
++    // The window is registered from the next state of the two registers
++    // above. Decoded from them, it led the slip withdrawal into the weight
++    // banks' form stage (run d1s2: -0.591 ns).
++    reg requests_open;
+     reg commit_taken;
+     reg read_taken;
+     reg [3:0] cfg_mu;
+@@ -132,16 +143,16 @@
+         if (!rst_sync_n) begin
+             fabric_reset_seen <= 1'b0;
+             ignore_count <= 4'd10;
++            requests_open <= 1'b0;
+         end else begin
+             fabric_reset_seen <= ~fabric_run;
+             if (fabric_reset_seen)
+                 ignore_count <= 4'd4;
+             else if (ignore_count != 4'd0)
+                 ignore_count <= ignore_count - 4'd1;
++            requests_open <= fabric_run & ~fabric_reset_seen & (ignore_count <= 4'd1);
+         end
+ 
+-    wire requests_open = ~fabric_reset_seen & (ignore_count == 4'd0);
+-
+     assign commit_pending = requests_open & (commit_toggle ^ commit_taken);
+     assign read_pending = requests_open & (read_toggle ^ read_taken);
+ 
+@@ -149,6 +160,7 @@
      wire read_copy = read_now & read_pending;
  
      assign status_clear = read_copy & read_status;
@@ -172,7 +202,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
  
      // either reset leaves the toggles at 0, so the taken copies are held at 0
      // while requests are closed and an early request waits instead of being
-@@ -177,6 +185,8 @@
+@@ -177,6 +189,8 @@
              cfg_shift <= 4'd0;
              cfg_delay <= 108'd0;
              cfg_frac <= 48'd0;
@@ -181,7 +211,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
          end else if (commit_copy) begin
              cfg_lane_en <= bank_lane_en;
              cfg_adapt_en <= bank_adapt_en;
-@@ -185,6 +195,8 @@
+@@ -185,6 +199,8 @@
              cfg_shift <= bank_shift;
              cfg_delay <= bank_delay;
              cfg_frac <= bank_frac;
@@ -190,7 +220,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
          end
  
      assign cfg_mu_next = commit_copy ? bank_mu : cfg_mu;
-@@ -197,7 +209,8 @@
+@@ -197,7 +213,8 @@
  
      // read hold
      wire [17:0] weight_word = weights[read_index * 18 +: 18];
@@ -201,8 +231,8 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
      always @(posedge clk)
          if (read_copy)
 diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
---- a/rtl/cmb_cmac.v	2026-12-23 00:42:21.348847858 +0000
-+++ b/rtl/cmb_cmac.v	2026-12-23 00:42:21.353769157 +0000
+--- a/rtl/cmb_cmac.v	2026-12-23 06:31:31.170175106 +0000
++++ b/rtl/cmb_cmac.v	2026-12-23 06:31:31.177684356 +0000
 @@ -6,7 +6,9 @@
      input       [7:0]   sample_q,
      output reg  [17:0]  product_rr,
@@ -223,8 +253,8 @@ diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
 +
  endmodule
 diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
---- a/rtl/cmb_mac_array.v	2026-12-23 00:42:21.349015933 +0000
-+++ b/rtl/cmb_mac_array.v	2026-12-23 00:42:21.353946468 +0000
+--- a/rtl/cmb_mac_array.v	2026-12-23 06:31:31.170440853 +0000
++++ b/rtl/cmb_mac_array.v	2026-12-23 06:31:31.177925808 +0000
 @@ -7,7 +7,10 @@
      input   [1727:0]            weights,
      input   [1151:0]            tap_sample,
@@ -282,8 +312,8 @@ diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
              end
          end
 diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
---- a/rtl/cmb_ring.v	2026-12-23 00:42:21.349077508 +0000
-+++ b/rtl/cmb_ring.v	2026-12-23 00:42:21.354115655 +0000
+--- a/rtl/cmb_ring.v	2026-12-23 06:31:31.170532204 +0000
++++ b/rtl/cmb_ring.v	2026-12-23 06:31:31.178164274 +0000
 @@ -7,32 +7,40 @@
      input          lane_stop,
      input          frame_start,
@@ -355,7 +385,7 @@ diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
      assign read_sample = valid ? half : 16'd0;
 diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 --- a/rtl/cmb_slip.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip.v	2026-12-23 00:42:21.354233546 +0000
++++ b/rtl/cmb_slip.v	2026-12-23 06:31:31.178339382 +0000
 @@ -0,0 +1,196 @@
 +module cmb_slip #(
 +    parameter NUM_MACS = 6,
@@ -555,7 +585,7 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +endmodule
 diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 --- a/rtl/cmb_slip_measure.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip_measure.v	2026-12-23 00:42:21.354375080 +0000
++++ b/rtl/cmb_slip_measure.v	2026-12-23 06:31:31.178558692 +0000
 @@ -0,0 +1,122 @@
 +module cmb_slip_measure #(
 +    parameter UNITS = 2,
@@ -680,8 +710,8 @@ diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 +
 +endmodule
 diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
---- a/rtl/cmb_tapline.v	2026-12-23 00:42:21.349225996 +0000
-+++ b/rtl/cmb_tapline.v	2026-12-23 00:42:21.354507458 +0000
+--- a/rtl/cmb_tapline.v	2026-12-23 06:31:31.170761463 +0000
++++ b/rtl/cmb_tapline.v	2026-12-23 06:31:31.178777211 +0000
 @@ -4,6 +4,9 @@
      input          rst_n,
      input          shift,
@@ -719,8 +749,8 @@ diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
      end
  
 diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
---- a/rtl/cmb_weight_bank.v	2026-12-23 00:42:21.349257976 +0000
-+++ b/rtl/cmb_weight_bank.v	2026-12-23 00:42:21.354714856 +0000
+--- a/rtl/cmb_weight_bank.v	2026-12-23 06:31:31.170806056 +0000
++++ b/rtl/cmb_weight_bank.v	2026-12-23 06:31:31.179042527 +0000
 @@ -19,6 +19,9 @@
      input   [8:0]   dither,
      input           carry_set,
@@ -811,8 +841,8 @@ diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
  
              always @(posedge clk)
 diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
---- a/rtl/echinacea.v	2026-12-23 00:42:21.349298862 +0000
-+++ b/rtl/echinacea.v	2026-12-23 00:42:21.354925620 +0000
+--- a/rtl/echinacea.v	2026-12-23 06:31:31.170862712 +0000
++++ b/rtl/echinacea.v	2026-12-23 06:31:31.179364620 +0000
 @@ -33,12 +33,15 @@
  
      localparam integer N = 48 / NUM_MACS;
