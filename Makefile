@@ -32,6 +32,7 @@ GROUTE_SETTINGS := $(COMMON_SETTINGS) ANTENNA_CELL ANTENNA_MARGIN ROUTING_LAYERS
 ROUTE_SETTINGS := $(COMMON_SETTINGS) ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
 ECO_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC ECO_SETUP_MARGIN REPAIR_MAX_SLEW ROUTING_LAYERS LAYER_ADJUSTMENTS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS ECO_HOLD_MARGIN ECO_ROUNDS
 FIX_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC FIX_SETUP_MARGIN FIX_ROUNDS ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
+SHIFT_SETTINGS := $(COMMON_SETTINGS) EXTRACTION_SCALE LAYER_RC SHIFT_HOLD_MARGIN SHIFT_DELAY_CELL ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
 FINISH_SETTINGS := $(COMMON_SETTINGS) IMAGE_WIDTH GDS_FILES GDS_ALLOW_EMPTY
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(LIB_SLOW)
@@ -49,9 +50,11 @@ ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/layer_rc.tcl 
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 FIX_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/eco_fix.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-FINISH_INPUTS := $(OUT)/6_fix.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
+SHIFT_INPUTS := $(OUT)/6_fix.odb flow/libs.tcl flow/eco_shift.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl \
+	$(SDC_SHIFT) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+FINISH_INPUTS := $(OUT)/6_shift.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 
-.PHONY: all synth floorplan place cts groute route eco fix finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff signoff-base signoff-slip clean FORCE
+.PHONY: all synth floorplan place cts groute route eco fix shift finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff signoff-base signoff-slip clean FORCE
 all: place
 
 synth: $(OUT)/synth.v
@@ -62,6 +65,7 @@ groute: $(OUT)/5_1_groute.odb
 route: $(OUT)/5_2_route.odb
 eco: $(OUT)/6_eco.odb
 fix: $(OUT)/6_fix.odb
+shift: $(OUT)/6_shift.odb
 finish: $(OUT)/6_final.gds
 
 # stage stamps
@@ -97,7 +101,10 @@ $(STAMPS)/eco.md5: FORCE $(OUT)/5_2_route.odb
 $(STAMPS)/fix.md5: FORCE $(OUT)/6_eco.odb
 	$(call stamp,$(FIX_INPUTS),$(FIX_SETTINGS))
 
-$(STAMPS)/finish.md5: FORCE $(OUT)/6_fix.odb
+$(STAMPS)/shift.md5: FORCE $(OUT)/6_fix.odb
+	$(call stamp,$(SHIFT_INPUTS),$(SHIFT_SETTINGS))
+
+$(STAMPS)/finish.md5: FORCE $(OUT)/6_shift.odb
 	$(call stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
 # synthesis
@@ -146,6 +153,12 @@ $(OUT)/6_fix.odb: $(STAMPS)/fix.md5
 	$(OPENROAD) flow/eco_fix.tcl > $(LOGS)/6_fix.log 2>&1 || { tail -n 20 $(LOGS)/6_fix.log; exit 1; }
 	@grep -E '^(ECO fix|cells resized)' $(LOGS)/6_fix.log
 	@cat $(OUT)/reports/fix_timing.rpt
+
+# hold and removal in shift mode on the routed database, with delay cells
+# on the failing pins and the block routed again along its guides
+$(OUT)/6_shift.odb: $(STAMPS)/shift.md5
+	$(OPENROAD) flow/eco_shift.tcl > $(LOGS)/6_shift.log 2>&1 || { tail -n 20 $(LOGS)/6_shift.log; exit 1; }
+	@grep -E '^(shift-mode|delay cell)' $(LOGS)/6_shift.log
 
 # final database, DEF, netlist and GDS
 # The layer technology file names its LEF files relative to the DEF's

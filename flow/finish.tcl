@@ -1,7 +1,7 @@
 source flow/libs.tcl
 
 set out $::env(OUT)
-read_db $out/6_fix.odb
+read_db $out/6_shift.odb
 set block [ord::get_db_block]
 
 # final views

@@ -127,6 +127,8 @@ HOLD_SLACK_MARGIN := 0.05
 # and chain crossings that only shift mode times. Routing and the later
 # functional repairs lengthen no path that it has fixed by more than this.
 SHIFT_HOLD_MARGIN := 0.05
+# delay cell of the shift-mode repair on the routed database
+SHIFT_DELAY_CELL := sg13g2_dlygate4sd1_1
 
 
 # routing
