@@ -255,6 +255,8 @@ ci-slip: slip-src
 # at hold buffers in the chains and cannot read wire layers, which
 # sign-off's routing check and the scan shift simulation cover there.
 REVISION_THREADS ?= 7
+# extra arguments of each sign-off run, such as --record
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(OUT) $(SLIP_OUT)
 	$(MAKE) slip-src
@@ -269,7 +271,7 @@ signoff-base:
 	@mkdir -p $(LOGS)
 	status=0; \
 	$(MAKE) finish OUT=$(OUT) > $(LOGS)/flow.log 2>&1 || { tail -n 20 $(LOGS)/flow.log; status=1; }; \
-	signoff run signoff/echinacea.toml -D out=$(OUT) --out $(OUT)/signoff -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/echinacea.toml -D out=$(OUT) --out $(OUT)/signoff -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	{ \
 	grep -E '^(FAIL|ERROR) |^SIGNOFF' $(LOGS)/signoff.log; \
 	$(MAKE) scan-shift OUT=$(OUT) OWN=$(OUT)/own || status=1; \
@@ -286,7 +288,7 @@ signoff-slip:
 	status=0; \
 	$(MAKE) finish OUT=$(SLIP_OUT) RTL_FILES="$(SLIP_RTL)" UTILIZATION_CAP=56 > $(SLIP_OUT)/logs/flow.log 2>&1 \
 		|| { tail -n 20 $(SLIP_OUT)/logs/flow.log; status=1; }; \
-	signoff run signoff/echinacea_slip.toml -D out=$(SLIP_OUT) -D base=$(OUT) --out $(SLIP_OUT)/signoff -j $(THREADS) \
+	signoff run signoff/echinacea_slip.toml -D out=$(SLIP_OUT) -D base=$(OUT) --out $(SLIP_OUT)/signoff -j $(THREADS) $(SIGNOFF_ARGS) \
 		> $(SLIP_OUT)/logs/signoff.log 2>&1 || status=1; \
 	{ \
 	grep -E '^(FAIL|ERROR) |^SIGNOFF' $(SLIP_OUT)/logs/signoff.log; \

@@ -1,6 +1,32 @@
 Final drop: effect on timing and utilization
 ============================================
 
+Run s2 (``make signoff`` of both revisions at 0c20415, each finished
+through the shift-mode stage of ddf58df) gives the newest figures. The
+final drop's ECO stage routed both of its rounds there, and the crossing's
+request window is registered from its next state in ``eco/slip``, which
+took the path from ``cdc.ignore_count`` out of the form stage.
+
+======================================== ==================== ====================
+figure (func)                            base (s2)            final drop (s2)
+======================================== ==================== ====================
+``clk`` setup WNS / TNS, slow            +0.036 / 0 ns        -0.348 / -2.019 ns
+``hclk`` setup WNS, slow                 +0.219 ns            +0.211 ns
+hold WNS, fast (both modes)              +0.033 ns            +0.078 ns
+logic cells, synthesized                 61,975               69,969
+cells placed, sign-off's count           85,034               94,181
+utilization, project's figure            51.6 %               54.9 %
+utilization, sign-off's placed figure    61.5 %               65.1 %
+power at the workload, typical           147.0 mW             152.5 mW
+static IR drop, worse rail               0.13 %               0.18 %
+verdict                                  SIGNOFF PASS         SIGNOFF FAIL
+======================================== ==================== ====================
+
+The final drop's worst paths in s2 run from the frame step
+(``combiner.frame_step[3]``) through the slip steering into the form stage
+of lane 0's weight bank. The sections below give the figures of run d1 and
+its continuations d1f and d1s2.
+
 The final drop (``echinacea_slip``) adds the automatic slip to the base
 (specification, section Automatic slip): an energy measure in each MAC
 group, a slip controller and count in each lane, the two-sample shift of the

@@ -128,6 +128,8 @@ if {$rounds == 0} {
     # Nothing to repair. The extraction above has dropped the patches from
     # the database in memory, so the routed file is taken as it is.
     file copy -force $out/5_2_route.odb $out/6_eco.odb
+    # a copy keeps its source's date, which make would take for out of date
+    file mtime $out/6_eco.odb [clock seconds]
 }
 
 # The design in memory is the given-up repair, so its figures are not

@@ -101,6 +101,8 @@ while {$rounds < $::env(FIX_ROUNDS) && [setup_failing]} {
 puts "ECO fix: $rounds rounds, $resized cells resized"
 if {$rounds == 0} {
     file copy -force $out/6_eco.odb $out/6_fix.odb
+    # a copy keeps its source's date, which make would take for out of date
+    file mtime $out/6_fix.odb [clock seconds]
 }
 set stage fix
 source flow/timing_report.tcl

@@ -103,3 +103,16 @@ d1_slip,2026-12-23,6a2d9a7,eco,,,,,2,,,54.8,ECO stage stopped: its new global ro
 d1s,2026-12-23,b4f2de3,eco,,,,,,,,54.8,ECO stage again from d1's route with -allow_congestion: detailed routing stopped at once (DRT-0352 input route guides are congested)
 d1f,2026-12-23,ffbb528,signoff,-0.066,-0.113,0.147,0.106,,0,85550,51.6,d1's ECO database through the fix stage (two sizing rounds routed along the kept guides; 23 cells resized) and the finish stage; FAIL with 28 passed: slack open (3 endpoints from combiner.antenna_done[1]) and record (renewed); IR 0.13 %; 156.3 mW; DRC and LVS clean
 d1s2,2026-12-23,ffbb528,signoff,-0.591,-11.214,0.122,0.018,,0,94393,54.8,final drop: d1's detailed route through the fix stage with ECO_ROUNDS=0 (two sizing rounds; 90 cells resized); FAIL with 28 passed: slack, electrical (2 SRAM pin slews) and record (no rows yet; recorded since); frozen, goals, DRC, LVS pass; scan shift, four-state, floorplan check (56 % cap) and pin order pass
+c2,2026-12-23,e6344a7,cts,-0.111,-0.631,0.002,0.050,,,80569,51.6,d1's placement; flow of e6344a7 with a trial exclusion not committed: every east unit (577 registers in the channels) kept off the channel clock nets; clk spread 0.447 ns; 2802 clock buffers
+c2,2026-12-23,e6344a7,groute,-0.959,-49.455,0.002,0.050,0,,81094,51.6,no overflow; 189 failing against d1's 91; worst combiner.frame_step[10] into the MAC array through a sg13g2_buf_2 at 1.07 ns of slew; the exclusion was narrowed to the combiner before commit
+c3,2026-12-23,0c20415,place,-0.090,-0.560,0.027,,,,77131,51.6,7 threads on d1's floorplan; capture registers held fixed through the stage; weight write +0.522 ns; bank density 0.405 against 0.460; floorplan check passes with its one listed miss (utilization 51.61 %)
+s2,2026-12-23,0c20415,place,-0.112,-1.080,0.020,,,,76420,51.6,make signoff of both revisions from empty folders at 7 threads each; weight write +0.575 ns; bank density 0.406 against 0.458; floorplan check passes with its listed utilization miss
+s2,2026-12-23,0c20415,cts,0.001,0.000,0.025,0.050,,,80904,51.6,combiner registers on the main tree
+s2,2026-12-23,0c20415,groute,-0.299,-7.139,0.054,0.051,0,,81235,51.6,no overflow; worst from combiner.antenna_done[1] into the LMS error stage
+s2,2026-12-23,0c20415,route,-0.052,-0.052,0.161,0.022,,0,81235,51.6,no router violation; one failing endpoint
+s2,2026-12-23,0c20415,eco,0.055,0.000,0.214,0.065,0,0,82592,51.6,one round (552 hold buffers) then met on the extraction; fix stage made no round
+s2,2026-12-23,70fed16,signoff,0.055,0.000,0.219,-0.038,,0,82592,51.6,FAIL with 28 passed: slack (removal in shift at fast -0.038 ns on hresetn into cdc.fabric_reset_sync, 2 endpoints) and record (hold and power 146.96 mW against older figures); setup met at every corner in both modes; DRC and LVS clean; sign-off step rerun with the pending list emptied
+s2,2026-12-23,ddf58df,shift,0.036,0.000,0.219,0.033,,0,85034,51.6,shift-mode stage on s2's fix-stage database: one delay cell ahead of the two fabric reset synchronizer pins; removal +0.053 ns; routed again along the guides with no router violation
+s2,2026-12-23,ddf58df,signoff,0.036,0.000,0.219,0.033,,0,85034,51.6,SIGNOFF PASS with 29 passed (--record); IR 0.13 %; 147.0 mW; scan shift, four-state, pin order and floorplan check (one listed miss) pass
+s2_slip,2026-12-23,0c20415,eco,-0.440,,,0.095,0,0,,54.9,final drop: two ECO rounds routed with no overflow (315 and 111 hold buffers); +0.066 ns at the first repair, -0.421 ns after its route
+s2_slip,2026-12-23,ddf58df,signoff,-0.348,-2.019,0.211,0.078,,0,94181,54.9,final drop after two fix rounds and the shift-mode stage (nothing to repair); FAIL with 29 passed: slack (11 endpoints, frame step into lane 0's form stage); frozen, goals, electrical, DRC, LVS pass; own checks pass; 152.5 mW
