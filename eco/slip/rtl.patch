@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
---- a/rtl/cmb_ahb_regs.v	2026-12-23 06:31:31.169959432 +0000
-+++ b/rtl/cmb_ahb_regs.v	2026-12-23 06:31:31.176978315 +0000
+--- a/rtl/cmb_ahb_regs.v	2026-12-23 15:14:15.385916225 +0000
++++ b/rtl/cmb_ahb_regs.v	2026-12-23 15:14:15.436964570 +0000
 @@ -18,6 +18,7 @@
      output reg          commit_req,
      output reg          read_req,
@@ -122,8 +122,8 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
          end
  
 diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
---- a/rtl/cmb_cdc.v	2026-12-23 06:31:31.170071853 +0000
-+++ b/rtl/cmb_cdc.v	2026-12-23 06:31:44.140202518 +0000
+--- a/rtl/cmb_cdc.v	2026-12-23 15:14:15.386434928 +0000
++++ b/rtl/cmb_cdc.v	2026-12-23 15:14:15.437330786 +0000
 @@ -8,6 +8,7 @@
      input               commit_req,
      input               read_req,
@@ -231,8 +231,8 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
      always @(posedge clk)
          if (read_copy)
 diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
---- a/rtl/cmb_cmac.v	2026-12-23 06:31:31.170175106 +0000
-+++ b/rtl/cmb_cmac.v	2026-12-23 06:31:31.177684356 +0000
+--- a/rtl/cmb_cmac.v	2026-12-23 15:14:15.386861808 +0000
++++ b/rtl/cmb_cmac.v	2026-12-23 15:14:15.437580454 +0000
 @@ -6,7 +6,9 @@
      input       [7:0]   sample_q,
      output reg  [17:0]  product_rr,
@@ -253,8 +253,8 @@ diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
 +
  endmodule
 diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
---- a/rtl/cmb_mac_array.v	2026-12-23 06:31:31.170440853 +0000
-+++ b/rtl/cmb_mac_array.v	2026-12-23 06:31:31.177925808 +0000
+--- a/rtl/cmb_mac_array.v	2026-12-23 15:14:15.387935822 +0000
++++ b/rtl/cmb_mac_array.v	2026-12-23 15:14:15.437753248 +0000
 @@ -7,7 +7,10 @@
      input   [1727:0]            weights,
      input   [1151:0]            tap_sample,
@@ -312,8 +312,8 @@ diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
              end
          end
 diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
---- a/rtl/cmb_ring.v	2026-12-23 06:31:31.170532204 +0000
-+++ b/rtl/cmb_ring.v	2026-12-23 06:31:31.178164274 +0000
+--- a/rtl/cmb_ring.v	2026-12-23 15:14:15.388344548 +0000
++++ b/rtl/cmb_ring.v	2026-12-23 15:14:15.437929629 +0000
 @@ -7,32 +7,40 @@
      input          lane_stop,
      input          frame_start,
@@ -385,7 +385,7 @@ diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
      assign read_sample = valid ? half : 16'd0;
 diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 --- a/rtl/cmb_slip.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip.v	2026-12-23 06:31:31.178339382 +0000
++++ b/rtl/cmb_slip.v	2026-12-23 15:14:15.438036690 +0000
 @@ -0,0 +1,196 @@
 +module cmb_slip #(
 +    parameter NUM_MACS = 6,
@@ -585,7 +585,7 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +endmodule
 diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 --- a/rtl/cmb_slip_measure.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip_measure.v	2026-12-23 06:31:31.178558692 +0000
++++ b/rtl/cmb_slip_measure.v	2026-12-23 15:14:15.438238498 +0000
 @@ -0,0 +1,122 @@
 +module cmb_slip_measure #(
 +    parameter UNITS = 2,
@@ -710,8 +710,8 @@ diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 +
 +endmodule
 diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
---- a/rtl/cmb_tapline.v	2026-12-23 06:31:31.170761463 +0000
-+++ b/rtl/cmb_tapline.v	2026-12-23 06:31:31.178777211 +0000
+--- a/rtl/cmb_tapline.v	2026-12-23 15:14:15.389675293 +0000
++++ b/rtl/cmb_tapline.v	2026-12-23 15:14:15.438393609 +0000
 @@ -4,6 +4,9 @@
      input          rst_n,
      input          shift,
@@ -749,8 +749,8 @@ diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
      end
  
 diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
---- a/rtl/cmb_weight_bank.v	2026-12-23 06:31:31.170806056 +0000
-+++ b/rtl/cmb_weight_bank.v	2026-12-23 06:31:31.179042527 +0000
+--- a/rtl/cmb_weight_bank.v	2026-12-23 15:14:15.389932706 +0000
++++ b/rtl/cmb_weight_bank.v	2026-12-23 15:14:15.438585679 +0000
 @@ -19,6 +19,9 @@
      input   [8:0]   dither,
      input           carry_set,
@@ -841,8 +841,8 @@ diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
  
              always @(posedge clk)
 diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
---- a/rtl/echinacea.v	2026-12-23 06:31:31.170862712 +0000
-+++ b/rtl/echinacea.v	2026-12-23 06:31:31.179364620 +0000
+--- a/rtl/echinacea.v	2026-12-23 15:14:15.390262294 +0000
++++ b/rtl/echinacea.v	2026-12-23 15:19:37.378215400 +0000
 @@ -33,12 +33,15 @@
  
      localparam integer N = 48 / NUM_MACS;
@@ -986,7 +986,11 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              );
          end
      endgenerate
-@@ -244,6 +269,12 @@
+@@ -241,9 +266,16 @@
+             reg         tap_enable;
+             wire        lane_stop;
+             wire        bank_frame_start;
++            wire [3:2]  bank_step;
              wire        lane_commit;
              wire [15:0] read_sample;
              wire        read_valid;
@@ -999,7 +1003,38 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
              // frame start held next to the weight bank
              cmb_frame_detect frame_detect (
-@@ -284,7 +315,7 @@
+@@ -254,6 +286,19 @@
+                 .frame_start   (bank_frame_start)
+             );
+ 
++            // The form stage steers its operands by slip and phase, so the
++            // two phases after the frame start are also counted next to the
++            // weight bank. Taken from the block's frame steps, they reached
++            // lane 0's form stage 0.348 ns late at sign-off of run s2.
++            cmb_duplicate #(
++                .WIDTH (2)
++            ) bank_step_copy (
++                .clk   (clk),
++                .rst_n (rst_sync_n),
++                .d     ({bank_step[2], bank_frame_start}),
++                .q     (bank_step)
++            );
++
+             // The lane takes the commit strobe from its own copy of the frame
+             // start, which equals the decode in every cycle, to keep the pin
+             // registers off the paths into its tap line and weights.
+@@ -270,6 +315,10 @@
+                 if (rst_sync_n)
+                     assert (bank_frame_start == frame_start)
+                         else $error("lane %0d: frame-start register %b, decode of the pin registers %b", a, bank_frame_start, frame_start);
++            always @(negedge clk)
++                if (rst_sync_n)
++                    assert (bank_step == frame_step[3:2])
++                        else $error("lane %0d: frame-step copies %b, frame steps %b", a, bank_step, frame_step[3:2]);
+             // synthesis translate_on
+ 
+             cmb_clock_gate ring_gate (
+@@ -284,7 +333,7 @@
                  if (!rst_sync_n)
                      tap_enable <= 1'b0;
                  else
@@ -1008,7 +1043,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
              cmb_clock_gate tap_gate (
                  .clk         (clk),
-@@ -302,11 +333,14 @@
+@@ -302,11 +351,14 @@
                  .lane_stop     (lane_stop),
                  .frame_start   (frame_start),
                  .read_slot     (channel_read_slot[a/4]),
@@ -1025,7 +1060,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              );
  
              cmb_tapline tapline (
-@@ -315,6 +349,9 @@
+@@ -315,6 +367,9 @@
                  .rst_n       (rst_sync_n),
                  .shift       (channel_shift[a/4]),
                  .lane_stop   (lane_stop),
@@ -1035,7 +1070,16 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
                  .read_sample (read_sample),
                  .read_valid  (read_valid),
                  .tap_sample  (tap_sample[96*a +: 96]),
-@@ -342,8 +379,45 @@
+@@ -327,7 +382,7 @@
+                 .clk          (clk),
+                 .rst_n        (rst_sync_n),
+                 .scan_en      (scan_en),
+-                .frame_step   ({frame_step[4:2], bank_frame_start}),
++                .frame_step   ({frame_step[4], bank_step, bank_frame_start}),
+                 .commit_now   (lane_commit),
+                 .commit_ready_next (commit_ready_next),
+                 .lane_en      (cfg_lane_en[a]),
+@@ -342,8 +397,45 @@
                  .dither       (dither),
                  .carry_set    (carry_set),
                  .carry_keep   (carry_keep),
@@ -1081,7 +1125,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
          end
      endgenerate
  
-@@ -357,7 +431,10 @@
+@@ -357,7 +449,10 @@
          .weights    (weights),
          .tap_sample (tap_sample),
          .tap_valid  (tap_valid),
