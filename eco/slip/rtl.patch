@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
 --- a/rtl/cmb_ahb_regs.v	2026-12-23 15:14:15.385916225 +0000
-+++ b/rtl/cmb_ahb_regs.v	2026-12-23 15:14:15.436964570 +0000
++++ b/rtl/cmb_ahb_regs.v	2026-12-23 17:24:22.769304708 +0000
 @@ -18,6 +18,7 @@
      output reg          commit_req,
      output reg          read_req,
@@ -123,7 +123,7 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
  
 diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
 --- a/rtl/cmb_cdc.v	2026-12-23 15:14:15.386434928 +0000
-+++ b/rtl/cmb_cdc.v	2026-12-23 15:14:15.437330786 +0000
++++ b/rtl/cmb_cdc.v	2026-12-23 17:32:39.370193710 +0000
 @@ -8,6 +8,7 @@
      input               commit_req,
      input               read_req,
@@ -141,19 +141,20 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
      output              commit_ack,
      output              read_ack,
      output              sample_reset_seen,
-@@ -27,9 +30,11 @@
+@@ -27,9 +30,12 @@
      input       [1727:0] weights,
      input       [11:0]  lane_miss,
      input       [15:0]  overrun,
 +    input       [167:0] slip_status,
      output              commit_pending,
++    output              requests_next,
      output              read_pending,
      output              status_clear,
 +    output      [11:0]  slip_clear,
      output reg  [11:0]  cfg_lane_en,
      output      [11:0]  cfg_lane_en_next,
      output reg          cfg_adapt_en,
-@@ -37,7 +42,9 @@
+@@ -37,7 +43,9 @@
      output reg  [11:0]  cfg_gain,
      output reg  [3:0]   cfg_shift,
      output reg  [107:0] cfg_delay,
@@ -164,7 +165,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
  );
  
      wire commit_toggle;
-@@ -50,6 +57,10 @@
+@@ -50,6 +58,10 @@
      reg sample_active;
      reg fabric_reset_seen;
      reg [3:0] ignore_count;
@@ -175,7 +176,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
      reg commit_taken;
      reg read_taken;
      reg [3:0] cfg_mu;
-@@ -132,16 +143,16 @@
+@@ -132,16 +144,17 @@
          if (!rst_sync_n) begin
              fabric_reset_seen <= 1'b0;
              ignore_count <= 4'd10;
@@ -186,15 +187,16 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
                  ignore_count <= 4'd4;
              else if (ignore_count != 4'd0)
                  ignore_count <= ignore_count - 4'd1;
-+            requests_open <= fabric_run & ~fabric_reset_seen & (ignore_count <= 4'd1);
++            requests_open <= requests_next;
          end
  
 -    wire requests_open = ~fabric_reset_seen & (ignore_count == 4'd0);
 -
++    assign requests_next = fabric_run & ~fabric_reset_seen & (ignore_count <= 4'd1);
      assign commit_pending = requests_open & (commit_toggle ^ commit_taken);
      assign read_pending = requests_open & (read_toggle ^ read_taken);
  
-@@ -149,6 +160,7 @@
+@@ -149,6 +162,7 @@
      wire read_copy = read_now & read_pending;
  
      assign status_clear = read_copy & read_status;
@@ -202,7 +204,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
  
      // either reset leaves the toggles at 0, so the taken copies are held at 0
      // while requests are closed and an early request waits instead of being
-@@ -177,6 +189,8 @@
+@@ -177,6 +191,8 @@
              cfg_shift <= 4'd0;
              cfg_delay <= 108'd0;
              cfg_frac <= 48'd0;
@@ -211,7 +213,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
          end else if (commit_copy) begin
              cfg_lane_en <= bank_lane_en;
              cfg_adapt_en <= bank_adapt_en;
-@@ -185,6 +199,8 @@
+@@ -185,6 +201,8 @@
              cfg_shift <= bank_shift;
              cfg_delay <= bank_delay;
              cfg_frac <= bank_frac;
@@ -220,7 +222,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
          end
  
      assign cfg_mu_next = commit_copy ? bank_mu : cfg_mu;
-@@ -197,7 +213,8 @@
+@@ -197,7 +215,8 @@
  
      // read hold
      wire [17:0] weight_word = weights[read_index * 18 +: 18];
@@ -232,7 +234,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
          if (read_copy)
 diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
 --- a/rtl/cmb_cmac.v	2026-12-23 15:14:15.386861808 +0000
-+++ b/rtl/cmb_cmac.v	2026-12-23 15:14:15.437580454 +0000
++++ b/rtl/cmb_cmac.v	2026-12-23 17:24:22.770316235 +0000
 @@ -6,7 +6,9 @@
      input       [7:0]   sample_q,
      output reg  [17:0]  product_rr,
@@ -254,7 +256,7 @@ diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
  endmodule
 diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
 --- a/rtl/cmb_mac_array.v	2026-12-23 15:14:15.387935822 +0000
-+++ b/rtl/cmb_mac_array.v	2026-12-23 15:14:15.437753248 +0000
++++ b/rtl/cmb_mac_array.v	2026-12-23 17:24:22.770561014 +0000
 @@ -7,7 +7,10 @@
      input   [1727:0]            weights,
      input   [1151:0]            tap_sample,
@@ -313,7 +315,7 @@ diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
          end
 diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
 --- a/rtl/cmb_ring.v	2026-12-23 15:14:15.388344548 +0000
-+++ b/rtl/cmb_ring.v	2026-12-23 15:14:15.437929629 +0000
++++ b/rtl/cmb_ring.v	2026-12-23 17:24:22.770826301 +0000
 @@ -7,32 +7,40 @@
      input          lane_stop,
      input          frame_start,
@@ -385,8 +387,8 @@ diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
      assign read_sample = valid ? half : 16'd0;
 diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 --- a/rtl/cmb_slip.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip.v	2026-12-23 15:14:15.438036690 +0000
-@@ -0,0 +1,196 @@
++++ b/rtl/cmb_slip.v	2026-12-23 17:32:51.643596538 +0000
+@@ -0,0 +1,201 @@
 +module cmb_slip #(
 +    parameter NUM_MACS = 6,
 +    parameter LANE = 0
@@ -396,7 +398,7 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +    input  [18:1]  frame_step,
 +    input          commit_now,
 +    input          commit_ready_next,
-+    input          commit_pending,
++    input          requests_next,
 +    input          lane_en,
 +    input          adapt_en,
 +    input          slip_en,
@@ -530,14 +532,19 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +
 +    // An idle copy on the edge before a frame starts can cancel a slip whose
 +    // operands are already being formed. It is known a cycle ahead, so the
-+    // first form phase drops the steering then.
++    // first form phase drops the steering then. The copy also needs a
++    // pending commit on its edge. While a copy is ready the request toggle
++    // cannot change, and a fabric reset closes the request window before its
++    // cleared toggle arrives, so the window's next state stands for it. Taken
++    // from the pending commit itself, the withdrawal missed the form stage by
++    // 0.63 ns at global route (run s3_slip).
 +    always @(posedge clk or negedge rst_n)
 +        if (!rst_n)
 +            withdraw_planned <= 1'b0;
 +        else
-+            withdraw_planned <= commit_ready_next & cancels;
++            withdraw_planned <= commit_ready_next & cancels & requests_next;
 +
-+    assign slip_withdrawn = withdraw_planned & commit_pending;
++    assign slip_withdrawn = withdraw_planned;
 +
 +    // hold-off in passes
 +    // A copy at a pass start holds passes p to p + 63 and an idle copy the
@@ -585,7 +592,7 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +endmodule
 diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 --- a/rtl/cmb_slip_measure.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip_measure.v	2026-12-23 15:14:15.438238498 +0000
++++ b/rtl/cmb_slip_measure.v	2026-12-23 17:24:22.771301172 +0000
 @@ -0,0 +1,122 @@
 +module cmb_slip_measure #(
 +    parameter UNITS = 2,
@@ -711,7 +718,7 @@ diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 +endmodule
 diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
 --- a/rtl/cmb_tapline.v	2026-12-23 15:14:15.389675293 +0000
-+++ b/rtl/cmb_tapline.v	2026-12-23 15:14:15.438393609 +0000
++++ b/rtl/cmb_tapline.v	2026-12-23 17:24:22.771529480 +0000
 @@ -4,6 +4,9 @@
      input          rst_n,
      input          shift,
@@ -750,7 +757,7 @@ diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
  
 diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
 --- a/rtl/cmb_weight_bank.v	2026-12-23 15:14:15.389932706 +0000
-+++ b/rtl/cmb_weight_bank.v	2026-12-23 15:14:15.438585679 +0000
++++ b/rtl/cmb_weight_bank.v	2026-12-23 17:24:22.771858537 +0000
 @@ -19,6 +19,9 @@
      input   [8:0]   dither,
      input           carry_set,
@@ -842,7 +849,7 @@ diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
              always @(posedge clk)
 diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
 --- a/rtl/echinacea.v	2026-12-23 15:14:15.390262294 +0000
-+++ b/rtl/echinacea.v	2026-12-23 15:19:37.378215400 +0000
++++ b/rtl/echinacea.v	2026-12-23 17:32:51.644313382 +0000
 @@ -33,12 +33,15 @@
  
      localparam integer N = 48 / NUM_MACS;
@@ -859,7 +866,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
      wire [6:0]     read_index;
      wire           commit_ack;
      wire           read_ack;
-@@ -52,10 +55,14 @@
+@@ -52,10 +55,15 @@
      wire [3:0]     bank_shift;
      wire [107:0]   bank_delay;
      wire [47:0]    bank_frac;
@@ -868,13 +875,14 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
 +    wire [11:0]    bank_delay_mark;
  
      wire           commit_pending;
++    wire           requests_next;
      wire           read_pending;
      wire           status_clear;
 +    wire [11:0]    slip_clear;
      wire [11:0]    cfg_lane_en;
      wire [11:0]    cfg_lane_en_next;
      wire           cfg_adapt_en;
-@@ -64,6 +71,8 @@
+@@ -64,6 +72,8 @@
      wire [3:0]     cfg_shift;
      wire [107:0]   cfg_delay;
      wire [47:0]    cfg_frac;
@@ -883,7 +891,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
      wire           frame_start;
      wire [11:0]    valid_enabled_next;
-@@ -76,6 +85,7 @@
+@@ -76,6 +86,7 @@
      wire [26:0]    channel_write_pointer;
      wire [2:0]     channel_read_slot;
      wire [2:0]     channel_shift;
@@ -891,7 +899,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
      wire           idle;
      wire           commit_ready_next;
      wire           commit_due;
-@@ -94,6 +104,10 @@
+@@ -94,6 +105,10 @@
      wire [8:0]     dither;
      wire           carry_set;
      wire           carry_keep;
@@ -902,7 +910,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
      // sample-domain reset
      cmb_reset_sync sample_reset (
-@@ -122,6 +136,7 @@
+@@ -122,6 +137,7 @@
          .commit_req        (commit_req),
          .read_req          (read_req),
          .read_status       (read_status),
@@ -910,7 +918,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
          .read_index        (read_index),
          .commit_ack        (commit_ack),
          .read_ack          (read_ack),
-@@ -134,7 +149,10 @@
+@@ -134,7 +150,10 @@
          .bank_gain         (bank_gain),
          .bank_shift        (bank_shift),
          .bank_delay        (bank_delay),
@@ -922,7 +930,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
      );
  
      cmb_cdc cdc (
-@@ -146,6 +164,7 @@
+@@ -146,6 +165,7 @@
          .commit_req        (commit_req),
          .read_req          (read_req),
          .read_status       (read_status),
@@ -930,7 +938,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
          .read_index        (read_index),
          .bank_lane_en      (bank_lane_en),
          .bank_adapt_en     (bank_adapt_en),
-@@ -154,6 +173,8 @@
+@@ -154,6 +174,8 @@
          .bank_shift        (bank_shift),
          .bank_delay        (bank_delay),
          .bank_frac         (bank_frac),
@@ -939,19 +947,20 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
          .commit_ack        (commit_ack),
          .read_ack          (read_ack),
          .sample_reset_seen (sample_reset_seen),
-@@ -164,9 +185,11 @@
+@@ -164,9 +186,12 @@
          .weights           (weights),
          .lane_miss         (lane_miss),
          .overrun           (overrun),
 +        .slip_status       (slip_status),
          .commit_pending    (commit_pending),
++        .requests_next     (requests_next),
          .read_pending      (read_pending),
          .status_clear      (status_clear),
 +        .slip_clear        (slip_clear),
          .cfg_lane_en       (cfg_lane_en),
          .cfg_lane_en_next  (cfg_lane_en_next),
          .cfg_adapt_en      (cfg_adapt_en),
-@@ -174,7 +197,9 @@
+@@ -174,7 +199,9 @@
          .cfg_gain          (cfg_gain),
          .cfg_shift         (cfg_shift),
          .cfg_delay         (cfg_delay),
@@ -962,7 +971,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
      );
  
      // input stage and sequencer
-@@ -216,18 +241,18 @@
+@@ -216,18 +243,18 @@
  
      // channel copies
      // Each SRAM channel and its four lanes get their own write pointer,
@@ -986,7 +995,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              );
          end
      endgenerate
-@@ -241,9 +266,16 @@
+@@ -241,9 +268,16 @@
              reg         tap_enable;
              wire        lane_stop;
              wire        bank_frame_start;
@@ -1003,7 +1012,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
              // frame start held next to the weight bank
              cmb_frame_detect frame_detect (
-@@ -254,6 +286,19 @@
+@@ -254,6 +288,19 @@
                  .frame_start   (bank_frame_start)
              );
  
@@ -1023,7 +1032,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              // The lane takes the commit strobe from its own copy of the frame
              // start, which equals the decode in every cycle, to keep the pin
              // registers off the paths into its tap line and weights.
-@@ -270,6 +315,10 @@
+@@ -270,6 +317,14 @@
                  if (rst_sync_n)
                      assert (bank_frame_start == frame_start)
                          else $error("lane %0d: frame-start register %b, decode of the pin registers %b", a, bank_frame_start, frame_start);
@@ -1031,10 +1040,14 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
 +                if (rst_sync_n)
 +                    assert (bank_step == frame_step[3:2])
 +                        else $error("lane %0d: frame-step copies %b, frame steps %b", a, bank_step, frame_step[3:2]);
++            always @(negedge clk)
++                if (rst_sync_n)
++                    assert (!slip_withdrawn || commit_pending)
++                        else $error("lane %0d: slip withdrawn with no commit pending", a);
              // synthesis translate_on
  
              cmb_clock_gate ring_gate (
-@@ -284,7 +333,7 @@
+@@ -284,7 +339,7 @@
                  if (!rst_sync_n)
                      tap_enable <= 1'b0;
                  else
@@ -1043,7 +1056,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
              cmb_clock_gate tap_gate (
                  .clk         (clk),
-@@ -302,11 +351,14 @@
+@@ -302,11 +357,14 @@
                  .lane_stop     (lane_stop),
                  .frame_start   (frame_start),
                  .read_slot     (channel_read_slot[a/4]),
@@ -1060,7 +1073,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              );
  
              cmb_tapline tapline (
-@@ -315,6 +367,9 @@
+@@ -315,6 +373,9 @@
                  .rst_n       (rst_sync_n),
                  .shift       (channel_shift[a/4]),
                  .lane_stop   (lane_stop),
@@ -1070,7 +1083,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
                  .read_sample (read_sample),
                  .read_valid  (read_valid),
                  .tap_sample  (tap_sample[96*a +: 96]),
-@@ -327,7 +382,7 @@
+@@ -327,7 +388,7 @@
                  .clk          (clk),
                  .rst_n        (rst_sync_n),
                  .scan_en      (scan_en),
@@ -1079,7 +1092,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
                  .commit_now   (lane_commit),
                  .commit_ready_next (commit_ready_next),
                  .lane_en      (cfg_lane_en[a]),
-@@ -342,8 +397,45 @@
+@@ -342,8 +403,45 @@
                  .dither       (dither),
                  .carry_set    (carry_set),
                  .carry_keep   (carry_keep),
@@ -1098,7 +1111,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
 +                .frame_step        (frame_step),
 +                .commit_now        (commit_now),
 +                .commit_ready_next (commit_ready_next),
-+                .commit_pending    (commit_pending),
++                .requests_next     (requests_next),
 +                .lane_en           (cfg_lane_en[a]),
 +                .adapt_en          (cfg_adapt_en),
 +                .slip_en           (cfg_slip_en),
@@ -1125,7 +1138,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
          end
      endgenerate
  
-@@ -357,7 +449,10 @@
+@@ -357,7 +455,10 @@
          .weights    (weights),
          .tap_sample (tap_sample),
          .tap_valid  (tap_valid),
