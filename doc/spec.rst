@@ -805,6 +805,17 @@ in the SRAM channels, about 1.4 mm from the port, and the read had to reach
 them and return within the port's input budget. The port now reads a copy
 of the DELAY registers of its own (``cmb_duplicate_load``), loaded with the
 same write data and cleared with the bank, so that the read stays beside
-the port. The
-interface, its wait states and the latencies are unchanged, for 156
-registers more.
+the port. The interface, its wait states and the latencies are unchanged,
+for 156 registers more.
+
+Run ``s3`` (``make signoff`` at ``ba36713``) then missed setup after
+detailed routing by -0.315 ns from the sequencer's frame steps
+(``frame_step[2]``) into the form stage of lane 4's weight bank, and the
+final drop had failed its sign-off of run ``s2`` by -0.348 ns on the same
+class. The frame start was already registered beside each bank, but the
+two phases after it still came from the sequencer's shift register. Each
+lane now counts those two phases in a two-bit copy loaded from its
+frame-start register, so every phase select of the form stage starts from
+a register beside it. A simulation assertion holds the copy equal to the
+frame steps in every cycle. The interface, the latencies and the outline
+are unchanged, for 24 registers more.

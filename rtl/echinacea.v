@@ -241,6 +241,7 @@ module echinacea #(
             reg         tap_enable;
             wire        lane_stop;
             wire        bank_frame_start;
+            wire [3:2]  bank_step;
             wire        lane_commit;
             wire [15:0] read_sample;
             wire        read_valid;
@@ -252,6 +253,20 @@ module echinacea #(
                 .valid_enabled (valid_enabled_next),
                 .spaced        (spaced_next),
                 .frame_start   (bank_frame_start)
+            );
+
+            // The two phases after the frame start are also counted next to
+            // the weight bank, because the form stage selects its operands by
+            // phase. Taken from the block's frame steps, they reached the form
+            // stage late in runs s2 (final drop, -0.348 ns at sign-off) and s3
+            // (base, -0.315 ns after detailed routing).
+            cmb_duplicate #(
+                .WIDTH (2)
+            ) bank_step_copy (
+                .clk   (clk),
+                .rst_n (rst_sync_n),
+                .d     ({bank_step[2], bank_frame_start}),
+                .q     (bank_step)
             );
 
             // The lane takes the commit strobe from its own copy of the frame
@@ -270,6 +285,10 @@ module echinacea #(
                 if (rst_sync_n)
                     assert (bank_frame_start == frame_start)
                         else $error("lane %0d: frame-start register %b, decode of the pin registers %b", a, bank_frame_start, frame_start);
+            always @(negedge clk)
+                if (rst_sync_n)
+                    assert (bank_step == frame_step[3:2])
+                        else $error("lane %0d: frame-step copies %b, frame steps %b", a, bank_step, frame_step[3:2]);
             // synthesis translate_on
 
             cmb_clock_gate ring_gate (
@@ -327,7 +346,7 @@ module echinacea #(
                 .clk          (clk),
                 .rst_n        (rst_sync_n),
                 .scan_en      (scan_en),
-                .frame_step   ({frame_step[4:2], bank_frame_start}),
+                .frame_step   ({frame_step[4], bank_step, bank_frame_start}),
                 .commit_now   (lane_commit),
                 .commit_ready_next (commit_ready_next),
                 .lane_en      (cfg_lane_en[a]),

@@ -848,8 +848,8 @@ diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
  
              always @(posedge clk)
 diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
---- a/rtl/echinacea.v	2026-12-23 15:14:15.390262294 +0000
-+++ b/rtl/echinacea.v	2026-12-23 17:32:51.644313382 +0000
+--- a/rtl/echinacea.v	2026-12-23 18:33:06.471171322 +0000
++++ b/rtl/echinacea.v	2026-12-23 18:33:06.469664116 +0000
 @@ -33,12 +33,15 @@
  
      localparam integer N = 48 / NUM_MACS;
@@ -995,11 +995,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              );
          end
      endgenerate
-@@ -241,9 +268,16 @@
-             reg         tap_enable;
-             wire        lane_stop;
-             wire        bank_frame_start;
-+            wire [3:2]  bank_step;
+@@ -245,6 +272,12 @@
              wire        lane_commit;
              wire [15:0] read_sample;
              wire        read_valid;
@@ -1012,34 +1008,10 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
              // frame start held next to the weight bank
              cmb_frame_detect frame_detect (
-@@ -254,6 +288,19 @@
-                 .frame_start   (bank_frame_start)
-             );
- 
-+            // The form stage steers its operands by slip and phase, so the
-+            // two phases after the frame start are also counted next to the
-+            // weight bank. Taken from the block's frame steps, they reached
-+            // lane 0's form stage 0.348 ns late at sign-off of run s2.
-+            cmb_duplicate #(
-+                .WIDTH (2)
-+            ) bank_step_copy (
-+                .clk   (clk),
-+                .rst_n (rst_sync_n),
-+                .d     ({bank_step[2], bank_frame_start}),
-+                .q     (bank_step)
-+            );
-+
-             // The lane takes the commit strobe from its own copy of the frame
-             // start, which equals the decode in every cycle, to keep the pin
-             // registers off the paths into its tap line and weights.
-@@ -270,6 +317,14 @@
+@@ -289,6 +322,10 @@
                  if (rst_sync_n)
-                     assert (bank_frame_start == frame_start)
-                         else $error("lane %0d: frame-start register %b, decode of the pin registers %b", a, bank_frame_start, frame_start);
-+            always @(negedge clk)
-+                if (rst_sync_n)
-+                    assert (bank_step == frame_step[3:2])
-+                        else $error("lane %0d: frame-step copies %b, frame steps %b", a, bank_step, frame_step[3:2]);
+                     assert (bank_step == frame_step[3:2])
+                         else $error("lane %0d: frame-step copies %b, frame steps %b", a, bank_step, frame_step[3:2]);
 +            always @(negedge clk)
 +                if (rst_sync_n)
 +                    assert (!slip_withdrawn || commit_pending)
@@ -1047,7 +1019,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              // synthesis translate_on
  
              cmb_clock_gate ring_gate (
-@@ -284,7 +339,7 @@
+@@ -303,7 +340,7 @@
                  if (!rst_sync_n)
                      tap_enable <= 1'b0;
                  else
@@ -1056,7 +1028,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
  
              cmb_clock_gate tap_gate (
                  .clk         (clk),
-@@ -302,11 +357,14 @@
+@@ -321,11 +358,14 @@
                  .lane_stop     (lane_stop),
                  .frame_start   (frame_start),
                  .read_slot     (channel_read_slot[a/4]),
@@ -1073,7 +1045,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
              );
  
              cmb_tapline tapline (
-@@ -315,6 +373,9 @@
+@@ -334,6 +374,9 @@
                  .rst_n       (rst_sync_n),
                  .shift       (channel_shift[a/4]),
                  .lane_stop   (lane_stop),
@@ -1083,16 +1055,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
                  .read_sample (read_sample),
                  .read_valid  (read_valid),
                  .tap_sample  (tap_sample[96*a +: 96]),
-@@ -327,7 +388,7 @@
-                 .clk          (clk),
-                 .rst_n        (rst_sync_n),
-                 .scan_en      (scan_en),
--                .frame_step   ({frame_step[4:2], bank_frame_start}),
-+                .frame_step   ({frame_step[4], bank_step, bank_frame_start}),
-                 .commit_now   (lane_commit),
-                 .commit_ready_next (commit_ready_next),
-                 .lane_en      (cfg_lane_en[a]),
-@@ -342,8 +403,45 @@
+@@ -361,8 +404,45 @@
                  .dither       (dither),
                  .carry_set    (carry_set),
                  .carry_keep   (carry_keep),
@@ -1138,7 +1101,7 @@ diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
          end
      endgenerate
  
-@@ -357,7 +455,10 @@
+@@ -376,7 +456,10 @@
          .weights    (weights),
          .tap_sample (tap_sample),
          .tap_valid  (tap_valid),
