@@ -24,7 +24,15 @@ verdict                                  SIGNOFF PASS         SIGNOFF FAIL
 
 The final drop's worst paths in s2 run from the frame step
 (``combiner.frame_step[3]``) through the slip steering into the form stage
-of lane 0's weight bank. The sections below give the figures of run d1 and
+of lane 0's weight bank. Two changes after s2 take the form stage's selects
+off long nets (see the run record of the frame steps and slip withdrawal):
+the frame steps that select its phases are counted beside each weight bank,
+in the base RTL as well (02a5bb7), and the slip withdrawal is registered in
+each lane from the crossing's next request window instead of being decoded
+from the pending commit (739e0e4, ``eco/slip``). With the first alone, run
+s3_slip met neither at global route (-0.627 ns) nor routed (-0.640 ns),
+both on the withdrawal. No sign-off has been run with both, so the table
+above is still the newest comparison. The sections below give the figures of run d1 and
 its continuations d1f and d1s2.
 
 The final drop (``echinacea_slip``) adds the automatic slip to the base

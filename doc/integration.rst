@@ -375,15 +375,14 @@ been produced.
 State and gaps
 --------------
 
-Neither revision is signed off. The base's register-port miss of run ``c1``
-is closed by the read copy of the DELAY registers (specification, section
-RTL freeze): in run ``d1`` ``hclk`` setup is met at sign-off (+0.107 ns at
-the slow corner). Setup on ``clk`` is still open by a few tens of
-picoseconds after the fix stage (run ``d1f``). The final drop was laid out
-in the same outline and pins in run ``d1``, and its sign-off is given in
-*Final drop: effect on timing and utilization*. Figures that name ``c1`` are
-from that run. Runs ``d1`` and ``d1f`` measured them again, and their
-figures are in the run table.
+Neither revision is signed off at this commit. The base passed sign-off in
+run ``s2`` on the RTL before its last change after freeze (the frame-step
+copies beside the weight banks, specification, section RTL freeze), and
+neither revision has been through sign-off since that change. The final
+drop missed setup at sign-off in run ``s2`` by -0.348 ns, and its patch has
+changed twice since for the form stage's paths (*Final drop: effect on
+timing and utilization*). The figures above that name ``c1`` were not
+measured again on later runs, which are in the run table.
 
 The following are not characterized:
 

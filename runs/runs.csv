@@ -30,13 +30,13 @@ base-ch,2026-12-21,ea135f3,groute,-1.581,-665.919,-0.646,-0.250,0,,88641,51.0,fr
 base-ch,2026-12-21,15b2a2c,route,-2.368,-614.020,-1.219,-0.692,0,0,88641,51.0,7 iterations in 42 min on 8 threads; antenna rounds 4 then 1 diode; own nominal extraction
 base-ch-route,2026-12-21,15b2a2c,signoff,-3.282,,,-0.873,,0,88641,51.0,whole sign-off of the routed database before the ECO stage: FAIL; DRC LVS antenna routing pass; IR VSS 8.23 % on a rail without grid vias; 147.0 mW
 base-ch,2026-12-21,15b2a2c,eco,-1.401,-76.800,-0.712,-0.219,0,0,88975,51.0,repair to -0.460 ns on its estimates then a second full route; own nominal extraction
-base-ch,2026-12-21,15b2a2c,signoff,-1.885,,,-0.366,,0,88975,51.0,whole sign-off after the ECO: FAIL; real misses slack and IR, clocks and electrical open; DRC LVS antenna routing equivalence RTL pass apart from stale pending rows; 147.0 mW; recorded in runs/signoff.csv
+base-ch,2026-12-21,15b2a2c,signoff,-1.885,,,-0.366,,0,88975,51.0,"whole sign-off after the ECO: FAIL; real misses slack and IR, clocks and electrical open; DRC LVS antenna routing equivalence RTL pass apart from stale pending rows; 147.0 mW; recorded in runs/signoff.csv"
 base-grid,2026-12-21,0d7e37c,cts,-0.082,-0.500,-0.006,0.050,,,88020,51.0,make from an empty folder with the grid vias beside the keep-outs; tree figures equal to base-ch
 base-grid,2026-12-21,0d7e37c,groute,-1.171,-627.276,-1.009,-0.341,0,,88675,51.0,no overflow; not routed further
 eco2,2026-12-21,c87a2a1,eco,,,,,,,,51.0,trial on the routed database of base-ch: repair on corner-scaled extraction to -0.280 ns; incremental global routing stopped the resizer (GRT-0703); rerouting only 3992 new changed and unreadable nets stood at 325178 router violations at 60 % of the first iteration and was stopped
 base-gate,2026-12-21,c87a2a1,cts,-0.030,-0.113,0.000,0.050,,,86953,51.0,placement of base-grid; 36 clock gates moved onto the register nearest the centre of their registers; free spread 0.306 ns
 base-gate,2026-12-21,c87a2a1,groute,-1.357,-729.545,-0.458,0.035,0,,87210,51.0,gated spread 2.248 ns: lane 9's capture registers 1.6 ns late behind a gated tree that crosses an SRAM row
-base-gate,2026-12-21,c87a2a1,route,-3.407,-1645.398,-1.255,-0.574,0,0,87210,51.0,no router violation; 94 min on 8 threads with the antenna rounds, beside other runs; figures on corner-scaled extraction as sign-off reads them
+base-gate,2026-12-21,c87a2a1,route,-3.407,-1645.398,-1.255,-0.574,0,0,87210,51.0,"no router violation; 94 min on 8 threads with the antenna rounds, beside other runs; figures on corner-scaled extraction as sign-off reads them"
 base-gate,2026-12-21,816d238,eco,-1.878,-195.830,-0.988,-0.033,0,0,87787,51.0,repair with 0.3 ns margin to -0.260 ns on its estimates then a second full route: -1.878 ns on corner-scaled extraction; antenna rounds 110 diodes then none
 ww_final,2026-12-21,5cccbc0,place,-0.206,-6.365,-0.063,,,,81709,51.2,trial after freeze: weight-bank apply stage with kept carry selects; weight write +0.089 ns; taken out again at 4a50d68
 syn_final2,2026-12-21,ff8a8d7,place,-0.166,-2.437,-0.301,,,,80507,51.2,weight accumulators' cones in their own ABC run and a second placement under partial blockages over the bank bins; density 0.410 against 0.460; weight write -0.084 ns; same figures in CI from a clean clone
@@ -57,7 +57,7 @@ fin1,2026-12-22,ae4ab13,cts,-0.075,-0.515,-0.004,0.050,,,82272,51.2,netlist of 5
 fin1,2026-12-22,ae4ab13,groute,-1.038,-268.855,-0.098,0.050,0,,82390,51.2,no overflow; platform layer figures; worst valid_pin into ring counts and read pointers; stopped for fin2
 fin2,2026-12-22,c0ba3f8,groute,-0.714,-45.469,0.053,0.050,0,,82594,51.2,fin1's tree database; 0.75 ns transition for repair and sizing-only setup repair; -1.310 ns and TNS -248.9 ns read again with the fitted layer figures
 fin2,2026-12-22,c0ba3f8,route,-1.194,-108.774,-0.391,-0.001,0,0,82594,51.2,no router violation; corner-scaled extraction before the ECO repair
-fin3,2026-12-22,ddda8fb,groute,-1.162,-122.578,-0.475,0.048,0,,82815,51.2,fin1's tree database; fitted layer figures scaled by corner, so not comparable with fin2's own global-route figures
+fin3,2026-12-22,ddda8fb,groute,-1.162,-122.578,-0.475,0.048,0,,82815,51.2,"fin1's tree database; fitted layer figures scaled by corner, so not comparable with fin2's own global-route figures"
 ci-ddda8fb,2026-12-22,ddda8fb,place,-0.108,-1.670,0.017,,,,,51.2,CI from a clean clone with an empty HOME at 8 threads beside two flow runs; weight write +0.577 ns; density 0.399 against 0.457; floorplan check and early sign-off pass; 27 min 14 s
 form1,2026-12-22,ddda8fb,floorplan,,,,,,,63895,52.1,RTL trial not committed: frame-start phase formed on its own adds; bench 13 of 13; 27700 um2 more cells puts the own utilization outside 51 +-0.5 %; stopped
 fin2,2026-12-22,c0ba3f8,eco,-0.598,-16.582,-0.030,0.056,0,0,84209,51.2,ECO repair to -0.029 ns on its own figures then a second full route and three antenna rounds; corner-scaled extraction
@@ -85,9 +85,9 @@ c1,2026-12-22,f7fac79,groute,-0.249,-5.486,-0.513,0.050,0,,80017,51.2,clk worst 
 c1,2026-12-22,f7fac79,route,-0.248,-3.491,-0.419,0.016,0,0,80017,51.2,extraction at the start of the ECO stage
 c1,2026-12-22,f7fac79,eco,0.074,0.000,-0.955,0.111,0,0,81582,51.2,two repair and route rounds (worst -0.782 then -0.955 after each route); clk met; hclk 9 endpoints
 t1,2026-12-22,bc9b297,place,-0.111,-1.840,0.016,,,,78968,51.2,shadow bank held under the register port's pins; weight write +0.634 ns; bank density 0.403 against 0.466
-c1,2026-12-22,f7fac79,signoff,0.074,,-0.973,0.026,,0,81582,51.2,whole sign-off: FAIL with 27 passed; slack open (hclk 9 endpoints); electrical failed only on its stale pending row; record failed on h1's figures (renewed); IR 0.11 %; 155.4 mW; DRC and LVS clean; scan shift, four-state and floorplan check pass
+c1,2026-12-22,f7fac79,signoff,0.074,,-0.973,0.026,,0,81582,51.2,"whole sign-off: FAIL with 27 passed; slack open (hclk 9 endpoints); electrical failed only on its stale pending row; record failed on h1's figures (renewed); IR 0.11 %; 155.4 mW; DRC and LVS clean; scan shift, four-state and floorplan check pass"
 c2,2026-12-22,bc9b297,place,-0.102,-1.427,0.040,,,,,51.2,make signoff from an empty folder with the shadow bank held under the register port; weight write +0.581 ns; stopped with the session during global route
-c2,2026-12-22,bc9b297,cts,-0.390,-4.376,0.003,0.128,,,,51.2,global route not finished at the stop: its first repair pass read -1.106 ns before repair, worst at lane 9's formed_carry
+c2,2026-12-22,bc9b297,cts,-0.390,-4.376,0.003,0.128,,,,51.2,"global route not finished at the stop: its first repair pass read -1.106 ns before repair, worst at lane 9's formed_carry"
 p2,2026-12-23,e1db624,place,-0.063,-0.341,0.023,,,,76213,51.6,register port reads its own copy of the DELAY registers (156 registers); copy placed under the port; weight write +0.575 ns; bank density 0.405 against 0.458
 so_slip_k2,2026-12-23,,function,,,,,,,,,final drop on the patched copy: bench 12 runs pass; lines 100 % branches 99.7 %; mutants 30 of 30 and 19 of 20; survivor lane[10].tapline.hold stuck at 0 (listed); cases steer lanes 4 and 8 for MAC groups 1 and 2
 d1,2026-12-23,6a2d9a7,place,-0.175,-3.015,0.041,,,,75992,51.6,make signoff of both revisions side by side at 7 threads each; weight write +0.523 ns; bank density 0.402 against 0.457
@@ -102,7 +102,7 @@ d1_slip,2026-12-23,6a2d9a7,route,-0.620,-17.711,0.086,0.020,,0,92020,54.8,worst 
 d1_slip,2026-12-23,6a2d9a7,eco,,,,,2,,,54.8,ECO stage stopped: its new global route left 2 gcells over capacity (GRT-0116) after 950 hold buffers; sign-off then had no database
 d1s,2026-12-23,b4f2de3,eco,,,,,,,,54.8,ECO stage again from d1's route with -allow_congestion: detailed routing stopped at once (DRT-0352 input route guides are congested)
 d1f,2026-12-23,ffbb528,signoff,-0.066,-0.113,0.147,0.106,,0,85550,51.6,d1's ECO database through the fix stage (two sizing rounds routed along the kept guides; 23 cells resized) and the finish stage; FAIL with 28 passed: slack open (3 endpoints from combiner.antenna_done[1]) and record (renewed); IR 0.13 %; 156.3 mW; DRC and LVS clean
-d1s2,2026-12-23,ffbb528,signoff,-0.591,-11.214,0.122,0.018,,0,94393,54.8,final drop: d1's detailed route through the fix stage with ECO_ROUNDS=0 (two sizing rounds; 90 cells resized); FAIL with 28 passed: slack, electrical (2 SRAM pin slews) and record (no rows yet; recorded since); frozen, goals, DRC, LVS pass; scan shift, four-state, floorplan check (56 % cap) and pin order pass
+d1s2,2026-12-23,ffbb528,signoff,-0.591,-11.214,0.122,0.018,,0,94393,54.8,"final drop: d1's detailed route through the fix stage with ECO_ROUNDS=0 (two sizing rounds; 90 cells resized); FAIL with 28 passed: slack, electrical (2 SRAM pin slews) and record (no rows yet; recorded since); frozen, goals, DRC, LVS pass; scan shift, four-state, floorplan check (56 % cap) and pin order pass"
 c2,2026-12-23,e6344a7,cts,-0.111,-0.631,0.002,0.050,,,80569,51.6,d1's placement; flow of e6344a7 with a trial exclusion not committed: every east unit (577 registers in the channels) kept off the channel clock nets; clk spread 0.447 ns; 2802 clock buffers
 c2,2026-12-23,e6344a7,groute,-0.959,-49.455,0.002,0.050,0,,81094,51.6,no overflow; 189 failing against d1's 91; worst combiner.frame_step[10] into the MAC array through a sg13g2_buf_2 at 1.07 ns of slew; the exclusion was narrowed to the combiner before commit
 c3,2026-12-23,0c20415,place,-0.090,-0.560,0.027,,,,77131,51.6,7 threads on d1's floorplan; capture registers held fixed through the stage; weight write +0.522 ns; bank density 0.405 against 0.460; floorplan check passes with its one listed miss (utilization 51.61 %)
@@ -111,8 +111,24 @@ s2,2026-12-23,0c20415,cts,0.001,0.000,0.025,0.050,,,80904,51.6,combiner register
 s2,2026-12-23,0c20415,groute,-0.299,-7.139,0.054,0.051,0,,81235,51.6,no overflow; worst from combiner.antenna_done[1] into the LMS error stage
 s2,2026-12-23,0c20415,route,-0.052,-0.052,0.161,0.022,,0,81235,51.6,no router violation; one failing endpoint
 s2,2026-12-23,0c20415,eco,0.055,0.000,0.214,0.065,0,0,82592,51.6,one round (552 hold buffers) then met on the extraction; fix stage made no round
-s2,2026-12-23,70fed16,signoff,0.055,0.000,0.219,-0.038,,0,82592,51.6,FAIL with 28 passed: slack (removal in shift at fast -0.038 ns on hresetn into cdc.fabric_reset_sync, 2 endpoints) and record (hold and power 146.96 mW against older figures); setup met at every corner in both modes; DRC and LVS clean; sign-off step rerun with the pending list emptied
+s2,2026-12-23,70fed16,signoff,0.055,0.000,0.219,-0.038,,0,82592,51.6,"FAIL with 28 passed: slack (removal in shift at fast -0.038 ns on hresetn into cdc.fabric_reset_sync, 2 endpoints) and record (hold and power 146.96 mW against older figures); setup met at every corner in both modes; DRC and LVS clean; sign-off step rerun with the pending list emptied"
 s2,2026-12-23,ddf58df,shift,0.036,0.000,0.219,0.033,,0,85034,51.6,shift-mode stage on s2's fix-stage database: one delay cell ahead of the two fabric reset synchronizer pins; removal +0.053 ns; routed again along the guides with no router violation
-s2,2026-12-23,ddf58df,signoff,0.036,0.000,0.219,0.033,,0,85034,51.6,SIGNOFF PASS with 29 passed (--record); IR 0.13 %; 147.0 mW; scan shift, four-state, pin order and floorplan check (one listed miss) pass
-s2_slip,2026-12-23,0c20415,eco,-0.440,,,0.095,0,0,,54.9,final drop: two ECO rounds routed with no overflow (315 and 111 hold buffers); +0.066 ns at the first repair, -0.421 ns after its route
-s2_slip,2026-12-23,ddf58df,signoff,-0.348,-2.019,0.211,0.078,,0,94181,54.9,final drop after two fix rounds and the shift-mode stage (nothing to repair); FAIL with 29 passed: slack (11 endpoints, frame step into lane 0's form stage); frozen, goals, electrical, DRC, LVS pass; own checks pass; 152.5 mW
+s2,2026-12-23,ddf58df,signoff,0.036,0.000,0.219,0.033,,0,85034,51.6,"SIGNOFF PASS with 29 passed (--record); IR 0.13 %; 147.0 mW; scan shift, four-state, pin order and floorplan check (one listed miss) pass"
+s2_slip,2026-12-23,0c20415,eco,-0.440,,,0.095,0,0,,54.9,"final drop: two ECO rounds routed with no overflow (315 and 111 hold buffers); +0.066 ns at the first repair, -0.421 ns after its route"
+s2_slip,2026-12-23,ddf58df,signoff,-0.348,-2.019,0.211,0.078,,0,94181,54.9,"final drop after two fix rounds and the shift-mode stage (nothing to repair); FAIL with 29 passed: slack (11 endpoints, frame step into lane 0's form stage); frozen, goals, electrical, DRC, LVS pass; own checks pass; 152.5 mW"
+s3,2026-12-23,ba36713,place,-0.104,-0.553,0.138,,,,75422,51.6,make signoff with --record from empty folders on a new machine; weight write +0.582 ns; bank density 0.394 against 0.455; not the same placement as s2 at the same scripts
+s3,2026-12-23,ba36713,cts,-0.023,-0.028,0.047,0.049,,,79753,51.6,clk arrival spread 0.357 ns; 2709 clock buffers
+s3,2026-12-23,ba36713,groute,-0.459,-4.276,-0.024,0.047,0,,80136,51.6,no overflow; worst from combiner.frame_step[3] into lane 4's form stage
+s3,2026-12-23,ba36713,route,-0.315,-0.981,0.130,-0.022,,0,80136,51.6,worst from combiner.frame_step[2] into lane 4's form stage (1.3 ns of buffers on the frame-step net); hold -0.022 ns at fast on lane 8's SRAM address
+s3,2026-12-23,ba36713,eco,-1.398,-33.196,0.337,0.113,0,0,81724,51.6,two rounds: +0.264 ns at the first repair and -0.206 ns after its route of the whole block; +0.173 ns at the second and -1.398 ns after its route (frame step into lane 7's form stage); the stage keeps its last round even when worse; run stopped before the fix stage
+s3_slip,2026-12-23,3f54a71,place,-0.140,-1.284,0.017,,,,86541,54.9,final drop with the frame-step copies; weight write +0.592 ns; bank density 0.434 against 0.505
+s3_slip,2026-12-23,3f54a71,cts,-0.008,-0.010,0.007,0.050,,,91246,54.9,
+s3_slip,2026-12-23,3f54a71,groute,-0.627,-18.313,0.002,0.050,0,,91671,54.9,no overflow; frame-step class gone; worst from cdc.requests_open through the slip withdrawal into lane 10's form stage
+s3_slip,2026-12-23,3f54a71,route,-0.640,-11.849,0.070,0.022,,0,91671,54.9,worst from the pending commit (cdc.commit_ack_sync.d) through the slip withdrawal into lane 10's form stage; stopped here
+s4,2026-12-23,02a5bb7,place,-0.166,-2.534,0.075,,,,75180,51.7,base with the frame-step copies (own figure 51.66 %); weight write +0.606 ns; bank density 0.396 against 0.456
+s4,2026-12-23,02a5bb7,cts,-0.129,-1.947,-0.012,0.050,,,79586,51.7,frame-step class gone; worst from combiner.antenna_done[1] into the LMS error products
+s4,2026-12-23,02a5bb7,groute,-0.424,-12.931,0.018,0.050,0,,79935,51.7,no overflow; frame-step class gone; worst from combiner.antenna_done[1] into the LMS error products and from lane 11's lane enable into channel 0's copy of the write pointer
+s4_slip,2026-12-23,739e0e4,place,-0.116,-1.106,0.054,,,,85094,54.8,final drop with both form-stage fixes; weight write +0.536 ns; bank density 0.428 against 0.500
+s4_slip,2026-12-23,739e0e4,cts,-0.014,-0.014,0.078,0.050,,,89605,54.8,
+s4_slip,2026-12-23,739e0e4,groute,-0.152,-3.743,0.002,0.050,0,,90057,54.8,no overflow; worst from lane 5's slip stage register and from combiner.antenna_done[1] (both local)
+S4SLIP_ROUTE_ROW

@@ -30,9 +30,11 @@ is not a release (see State).
 ## Targets and measured results
 
 The RTL froze at commit 5c2590b and changed after freeze at 8b6e017 (the
-registered frame start) and e1db624 (the register port's read copy of the
-DELAY registers), both in the frozen outline (`doc/spec.rst`, section RTL
-freeze). Figures come from run s2: `make signoff` from empty build folders
+registered frame start), e1db624 (the register port's read copy of the
+DELAY registers) and 02a5bb7 (the frame-step copies beside the weight
+banks), all in the frozen outline (`doc/spec.rst`, section RTL freeze).
+The table gives run s2, on the RTL before 02a5bb7; no sign-off has been run
+on 02a5bb7 yet. Figures come from run s2: `make signoff` from empty build folders
 at 0c20415, both revisions side by side at seven threads each, synthesis to
 GDS and the whole `signoff run` (signoff 1.6d) with the own scripts. Its
 base sign-off found one miss, removal in shift mode, so the base was taken
@@ -71,72 +73,71 @@ the comparison with the base, are in `doc/final_drop.rst`.
 
 ## State
 
-The base is signed off: `SIGNOFF PASS echinacea: 29 passed` (run s2, last sign-off at ddf58df with `--record`). The final drop is not signed off.
+Neither revision is signed off at the current commit. The base was signed
+off in run s2 (`SIGNOFF PASS echinacea: 29 passed`, its last sign-off at
+ddf58df with `--record`), but not by one whole `make signoff`, and its RTL
+has changed since.
 
-Run s2 built both revisions from empty folders with one `make signoff` at
-0c20415. The base met setup in both modes at every corner after one ECO
-round (`clk` +0.055 ns, `hclk` +0.219 ns at the slow corner), with the
-combiner's registers kept off the SRAM channels' clock nets
-(`runs/combiner_clock.rst`) and the capture registers held at their SRAM
-pins through placement. Its first sign-off failed on removal in shift mode
-at the fast corner (-0.038 ns on `hresetn` into the fabric reset
-synchronizer, two endpoints), which the functional repairs after the tree
-had taken from it. The new shift-mode stage (`flow/eco_shift.tcl`, ddf58df)
-put one delay cell ahead of those two pins on the routed database and
-routed the block again along its guides (+0.053 ns after), and the finish
-stage and the whole sign-off were run again on that database, with
-`--record`. The own checks passed in the same build: scan shift on the final
-netlist, four-state, pin order, and the floorplan check with its one listed
-miss (utilization 51.61 % against 51 +-0.5 %, the read copy after freeze,
-`signoff/floorplan_misses`).
+Run s3 was that whole `make signoff`, at ba36713 from empty folders on a new
+machine, seven threads for each revision. Its placement of the base was not
+the same as s2's (`clk` -0.104 ns against -0.112 ns, 75,422 cells against
+76,420), and after detailed routing the base missed setup by -0.315 ns from
+the sequencer's frame steps into the form stage of lane 4's weight bank. Its
+ECO stage repaired to +0.264 ns and its route of the whole block gave back
+0.470 ns (-0.206 ns). Its second round repaired to +0.173 ns, and its
+route left -1.398 ns on the same class, which the stage kept as its result,
+because it keeps its last round. The run was stopped there, when the
+base RTL changed for that class (`runs/form_stage_steps.rst`). Its
+final-drop half was stopped at placement, because the final drop's result
+at that commit was known from s2.
 
-Because the base was finished from s2's fix-stage database by the stage
-added after the run started, it has not yet passed one whole `make signoff`
-from an empty folder at one commit. The next run of `make signoff` at the
-current commit does that.
-
-The final drop in s2 ended in SIGNOFF FAIL with 29 checks passed (frozen,
-goals, electrical, DRC, LVS and IR drop among them) and its own checks
-passing (scan shift, four-state, floorplan check with its 56 % cap, pin
-order). Setup is open at -0.348 ns on 11 of 21,584 endpoints, from the
-frame step (`combiner.frame_step[3]`) through the slip steering into the
-form stage of lane 0's weight bank. Its ECO stage routed both rounds in s2,
-and the final drop went through the same fix, shift-mode and finish stages
-as the base. `doc/final_drop.rst` compares the two revisions.
+Commit 02a5bb7 counts the form stage's two phases after the frame start in
+a copy beside each weight bank (specification, section RTL freeze), and the
+final drop's patch registers its slip withdrawal in each lane from the
+crossing's next request window (739e0e4), which took the next class of the
+final drop (run s3_slip: -0.640 ns routed, from the pending commit into
+lane 10's form stage). Bench, coverage and mutants pass on both revisions,
+and each new simulation assertion was seen to fail on a damaged copy.
+Runs s4 (base at 02a5bb7) and s4_slip (final drop at 739e0e4) were built
+from empty folders at seven threads each. Both globally routed without
+overflow and with the frame-step and withdrawal classes gone: the base at
+-0.424 ns, now from the combiner's `antenna_done` register into the LMS
+error's products, and the final drop at -0.152 ns on local paths. S4_ROUTE
+Neither reached sign-off within the session (`runs/form_stage_steps.rst`).
 
 `signoff/pending` lists the open sign-off items with their figures and
-causes.
+causes. It holds rows for setup on both revisions, which must be removed
+before a run that is expected to pass, because the sign-off command fails a
+check whose row has nothing failing under it.
 
 Closed in this revision:
 
-- Base setup (d1f: -0.066 ns on 3 endpoints from `combiner.antenna_done`):
-  the combiner's registers stay on the main clock tree wherever they stand
-  (`CHANNEL_CLOCK_EXCLUDE`). Keeping every east unit off the channel nets was
-  tried on d1's placement and was worse at global route (run c2).
-- The floorplan check's capture-register miss (d1: 56.1 um from its pin):
-  the capture registers stay fixed through the place stage (run c3, s2).
-- Removal in shift on the routed base: the shift-mode stage
-  (`runs/shift_removal.rst`).
-- The final drop's ECO stage now routes its repair (s2: two rounds, no
-  overflow). A round whose global route leaves overflow is given up and the
-  round before is kept, which d1's final drop needed.
-- The final drop's path from the crossing's request window into the form
-  stage (d1s2: -0.591 ns): the window is registered from its next state
-  (`eco/slip`).
+- The frame-step class of the form stage, in both revisions, by the copies
+  of 02a5bb7 (judged at placement and global route, see
+  `runs/form_stage_steps.rst`).
+- The final drop's slip withdrawal from the pending commit (739e0e4).
 
 Open:
 
 - One whole `make signoff` from an empty folder at the current commit, for
-  both revisions.
-- The ECO stage's whole reroute still gives back what its repair gains (s2
-  final drop: +0.066 ns at the repair, -0.421 ns after the route). Its
-  rounds should route along the kept guides, as the fix and shift-mode
-  stages do, with incremental global routing for the new buffers.
+  both revisions, which has to show the two fixes through routing and
+  sign-off.
+- The ECO stage's whole reroute still gives back what its repair gains (s3
+  base: +0.264 ns at the first repair and -0.206 ns after its route, +0.173
+  ns and -1.398 ns in the second round; s2 final drop: +0.066 ns, -0.421
+  ns), and the stage keeps its last round even when the round before was
+  better. Its rounds should route along the kept guides, as
+  the fix and shift-mode stages do, with incremental global routing for the
+  new buffers.
+- Placement differs between machines at the same commit and thread count
+  (s2 and s3), so a margin that one machine shows can be missing on the
+  next.
 - R28 of the design review: a fabric reset during a pending commit can let a
   bank write reach that commit. Not fixed.
-- A final-drop mutant survives (`lane[10].tapline.hold` stuck at 0), listed
-  in `doc/verification.rst`.
-- Size: 85,034 cells placed in the base against the requirement's
+- A final-drop mutant survives (`lane[10].tapline.hold` stuck at 0), and a
+  base mutant (`sched.idle_reg` stuck at 1), both listed in
+  `doc/verification.rst`.
+- Size: 85,034 cells placed in the base (s2) against the requirement's
   estimate of 31,000, corrected in the specification.
 
 ## Documents
