@@ -97,7 +97,7 @@ figure                 s3 base      s4 base      s3_slip      s4_slip
 weight write placed    +0.582 ns    +0.606 ns    +0.592 ns    +0.536 ns
 ``clk`` WNS tree       -0.023 ns    -0.129 ns    -0.008 ns    -0.014 ns
 ``clk`` WNS groute     -0.459 ns    -0.424 ns    -0.627 ns    -0.152 ns
-``clk`` WNS routed     -0.315 ns    S4R          -0.640 ns    S4SR
+``clk`` WNS routed     -0.315 ns    (open)       -0.640 ns    (open)
 ``clk`` WNS ECO stage  -1.398 ns    (open)       (not run)    (open)
 ====================== ============ ============ ============ ============
 

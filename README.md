@@ -102,7 +102,7 @@ Runs s4 (base at 02a5bb7) and s4_slip (final drop at 739e0e4) were built
 from empty folders at seven threads each. Both globally routed without
 overflow and with the frame-step and withdrawal classes gone: the base at
 -0.424 ns, now from the combiner's `antenna_done` register into the LMS
-error's products, and the final drop at -0.152 ns on local paths. S4_ROUTE
+error's products, and the final drop at -0.152 ns on local paths.
 Neither reached sign-off within the session (`runs/form_stage_steps.rst`).
 
 `signoff/pending` lists the open sign-off items with their figures and
