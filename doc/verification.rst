@@ -274,6 +274,16 @@ decision ignores the spacing counter except in the cycle of a frame start
 still fails ``reload`` on an output, and so does one in which lane 2's
 commit strobe ignores its frame-start register.
 
+A second assertion of the same kind compares each lane's copy of frame
+steps 2 and 3 (``bank_step``, added after run s3) with the sequencer's frame
+steps. On a copy of the final drop whose phase-3 register was tied low, every
+slip run failed on it (``lane 0: frame-step copies 00, frame steps 10``). The
+final drop adds a third in its patch, which requires a pending commit
+wherever a lane's slip withdrawal is set. On a copy whose withdrawal plan did
+not wait for a ready copy, every slip run failed on it (``lane 0: slip
+withdrawn with no commit pending``). Both damaged copies were built outside
+the repository and run through the slip bench only.
+
 Coverage
 --------
 
