@@ -173,10 +173,13 @@ The test command is `.ci/run`, which runs `make ci`:
   rail at least every two TopMetal1 pitches), and the same check on a
   damaged copy, which must fail
 
-From a clean clone with an empty HOME `.ci/run` passed in 25 minutes 38 s
-on eight threads at 0c20415, beside the flow runs of s2. Its own placement
-met every placement target as well (`clk` -0.067 ns, `hclk` +0.029 ns,
-weight write +0.586 ns, weight-bank density 0.395 against 0.454).
+From a clean clone with an empty HOME, `.ci/run` at 981297f passed its
+base part (function checks, four-state, placement, `--early` and the
+floorplan checks) beside runs s4 and s4_slip. Its final-drop part was still
+running when this revision landed, and the same checks had passed
+separately on the same patch content (bench 16 of 16, coverage and mutants,
+and `--early` on the synthesized netlist). The last whole `.ci/run` to pass
+locally was at 0c20415, in 25 minutes 38 s on eight threads.
 Stages are `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
 `eco`, `fix`, `shift` and `finish` (GDS). Results go to `build/`; each stage reruns when
 the content of its inputs or settings changes. `make signoff` rebuilds both
