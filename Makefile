@@ -46,9 +46,9 @@ CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/gate_placement.
 GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/layer_rc.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
 ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl flow/antenna_rounds.tcl
-ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/rounds.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-FIX_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/eco_fix.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/timing_report.tcl \
+FIX_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/eco_fix.tcl flow/rounds.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 SHIFT_INPUTS := $(OUT)/6_fix.odb flow/libs.tcl flow/eco_shift.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl \
 	$(SDC_SHIFT) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules

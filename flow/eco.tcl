@@ -20,15 +20,22 @@ source flow/timing_report.tcl
 proc failing {corner delay} {
     return [llength [find_timing_paths -corner $corner -path_delay $delay -slack_max 0 -group_path_count 1]]
 }
+source flow/rounds.tcl
+set best_score [round_score]
+set best_round 0
+set best_odb $out/5_2_route.odb
+puts [format "round 0, the routed database: worst slack %.3f ns" $best_score]
 
 # Each round repairs on the last extraction and then routes the block again.
 # The second route moves the nets that repair estimated from placement, and
 # a later round repairs what that cost (run h1: -0.029 ns at the repair,
-# -0.334 ns after the route). Rounds that route only the changed nets were
+# -0.334 ns after the route), unless the route made it worse than the
+# round before, which ends the stage with the best round kept. Rounds that route only the changed nets were
 # tried and failed (see the run record of the ECO stage).
 set spef_name 5_2_route
 set rounds 0
 set abandoned 0
+set worse 0
 while {$rounds < $::env(ECO_ROUNDS)} {
     set setup_failing [expr {[failing slow max] + [failing fast max]}]
     set hold_failing [expr {[failing slow min] + [failing fast min]}]
@@ -117,26 +124,37 @@ while {$rounds < $::env(ECO_ROUNDS)} {
 
     # The database is written before extraction, which drops the router's
     # patches (15,393 minimum-area markers on Metal2 when written after it).
-    write_db $out/6_eco.odb
+    write_db $out/6_eco_$rounds.odb
     set spef_name 6_eco_$rounds
     source flow/extract.tcl
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
+    set score [round_score]
+    puts [format "round %d: worst slack %.3f ns, best before it %.3f ns" $rounds $score $best_score]
+    if {$score <= $best_score} {
+        set worse $rounds
+        break
+    }
+    set best_score $score
+    set best_round $rounds
+    set best_odb $out/6_eco_$rounds.odb
 }
-puts "ECO rounds: $rounds"
-if {$rounds == 0} {
-    # Nothing to repair. The extraction above has dropped the patches from
-    # the database in memory, so the routed file is taken as it is.
-    file copy -force $out/5_2_route.odb $out/6_eco.odb
-    # a copy keeps its source's date, which make would take for out of date
-    file mtime $out/6_eco.odb [clock seconds]
-}
+puts "ECO rounds: $rounds, kept: [expr {$best_round ? "round $best_round" : "the routed database"}]"
+# The routed file, when kept, is taken as it is: the extraction above has
+# dropped the router's patches from the database in memory.
+keep_round $best_odb $out/6_eco.odb
 
-# The design in memory is the given-up repair, so its figures are not
-# reported. The fix stage reports the kept database.
-if {$abandoned} {
+# When the design in memory is not the kept round (a given-up repair or a
+# worse round), its figures are not reported. The fix stage reports the kept
+# database.
+set kept [expr {$best_round ? "round $best_round" : "the routed database"}]
+if {$abandoned || $worse} {
     set report [open $out/reports/eco_timing.rpt w]
-    puts $report "round $abandoned given up on global route overflow, [expr {$rounds ? "round $rounds" : "the routed database"}] kept"
+    if {$abandoned} {
+        puts $report "round $abandoned given up on global route overflow, $kept kept"
+    } else {
+        puts $report [format "round %d worse than %s (worst slack %.3f ns against %.3f ns), %s kept" $worse $kept $score $best_score $kept]
+    }
     close $report
     exit
 }

@@ -26,8 +26,14 @@ report_worst_slack -min -digits 3
 proc setup_failing {} {
     return [llength [find_timing_paths -corner slow -path_delay max -slack_max 0 -group_path_count 1]]
 }
+source flow/rounds.tcl
+set best_score [round_score]
+set best_round 0
+set best_odb $out/6_eco.odb
+puts [format "round 0, the ECO stage's database: worst slack %.3f ns" $best_score]
 set resized 0
 set rounds 0
+set worse 0
 while {$rounds < $::env(FIX_ROUNDS) && [setup_failing]} {
     incr rounds
     set masters [dict create]
@@ -92,17 +98,32 @@ while {$rounds < $::env(FIX_ROUNDS) && [setup_failing]} {
     check_antennas -report_file $out/reports/fix_antennas.rpt
 
     # written ahead of extraction, which drops the router's patches
-    write_db $out/6_fix.odb
+    write_db $out/6_fix_$rounds.odb
     set spef_name 6_fix_$rounds
     source flow/extract.tcl
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
+    set score [round_score]
+    puts [format "round %d: worst slack %.3f ns, best before it %.3f ns" $rounds $score $best_score]
+    if {$score <= $best_score} {
+        set worse $rounds
+        break
+    }
+    set best_score $score
+    set best_round $rounds
+    set best_odb $out/6_fix_$rounds.odb
 }
-puts "ECO fix: $rounds rounds, $resized cells resized"
-if {$rounds == 0} {
-    file copy -force $out/6_eco.odb $out/6_fix.odb
-    # a copy keeps its source's date, which make would take for out of date
-    file mtime $out/6_fix.odb [clock seconds]
+set kept [expr {$best_round ? "round $best_round" : "the ECO stage's database"}]
+puts "ECO fix: $rounds rounds, $resized cells resized, kept: $kept"
+keep_round $best_odb $out/6_fix.odb
+
+# A worse round in memory is not reported; the shift stage starts from the
+# kept database.
+if {$worse} {
+    set report [open $out/reports/fix_timing.rpt w]
+    puts $report [format "round %d worse than %s (worst slack %.3f ns against %.3f ns), %s kept" $worse $kept $score $best_score $kept]
+    close $report
+    exit
 }
 set stage fix
 source flow/timing_report.tcl
