@@ -12,11 +12,14 @@ proc round_score {} {
     set slacks {}
     foreach corner {slow fast} {
         foreach delay {max min} {
-            set path [lindex [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] 0]
-            if {$path eq ""} {
+            # one path for each path group, so the worst is taken over all
+            set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1]
+            if {![llength $paths]} {
                 error "no $delay path at corner $corner to score the round on"
             }
-            lappend slacks [get_property $path slack]
+            foreach path $paths {
+                lappend slacks [get_property $path slack]
+            }
         }
     }
     return [tcl::mathfunc::min {*}$slacks]
