@@ -131,4 +131,3 @@ s4,2026-12-23,02a5bb7,groute,-0.424,-12.931,0.018,0.050,0,,79935,51.7,no overflo
 s4_slip,2026-12-23,739e0e4,place,-0.116,-1.106,0.054,,,,85094,54.8,final drop with both form-stage fixes; weight write +0.536 ns; bank density 0.428 against 0.500
 s4_slip,2026-12-23,739e0e4,cts,-0.014,-0.014,0.078,0.050,,,89605,54.8,
 s4_slip,2026-12-23,739e0e4,groute,-0.152,-3.743,0.002,0.050,0,,90057,54.8,no overflow; worst from lane 5's slip stage register and from combiner.antenna_done[1] (both local)
-S4SLIP_ROUTE_ROW
