@@ -1,39 +1,86 @@
 Final drop: effect on timing and utilization
 ============================================
 
-Run s2 (``make signoff`` of both revisions at 0c20415, each finished
-through the shift-mode stage of ddf58df) gives the newest figures. The
-final drop's ECO stage routed both of its rounds there, and the crossing's
-request window is registered from its next state in ``eco/slip``, which
-took the path from ``cdc.ignore_count`` out of the form stage.
+Run s5 (``make signoff`` of both revisions from empty build folders at
+760405b, side by side at seven threads each, with ``--record``) gives the
+newest figures, both revisions from the same run. Both were signed off in
+it. Figures are at the slow corner in ``func`` unless a row says
+otherwise; placed figures come from the placement stage's report, the
+others from each revision's sign-off.
 
 ======================================== ==================== ====================
-figure (func)                            base (s2)            final drop (s2)
+figure                                   base (s5)            final drop (s5)
 ======================================== ==================== ====================
-``clk`` setup WNS / TNS, slow            +0.036 / 0 ns        -0.348 / -2.019 ns
-``hclk`` setup WNS, slow                 +0.219 ns            +0.211 ns
-hold WNS, fast (both modes)              +0.033 ns            +0.078 ns
-logic cells, synthesized                 61,975               69,969
-cells placed, sign-off's count           85,034               94,181
-utilization, project's figure            51.6 %               54.9 %
+``clk`` setup WNS / TNS, slow            +0.078 / 0 ns        +0.057 / 0 ns
+``hclk`` setup WNS, slow                 +0.272 ns            +0.229 ns
+hold WNS, fast (both modes)              +0.091 ns            +0.103 ns
+``clk`` setup WNS placed                 -0.098 ns            -0.039 ns
+weight-write slack placed                +0.551 ns            +0.549 ns
+weight-bank region density placed        0.394 (avg 0.457)    0.426 (avg 0.498)
+logic cells, synthesized                 61,929               69,444
+registers                                9,636                10,349
+cells placed, placement stage            75,619               84,622
+cells placed, sign-off's count           84,521               93,837
+utilization, project's figure            51.7 %               54.8 %
 utilization, sign-off's placed figure    61.5 %               65.1 %
-power at the workload, typical           147.0 mW             152.5 mW
-static IR drop, worse rail               0.13 %               0.18 %
-verdict                                  SIGNOFF PASS         SIGNOFF FAIL
+wire length                              4.76 m               5.09 m
+power at the workload, typical           147.0 mW             154.6 mW
+static IR drop, worse rail               0.11 %               0.14 %
+verdict                                  SIGNOFF PASS         SIGNOFF PASS
 ======================================== ==================== ====================
 
-The final drop's worst paths in s2 run from the frame step
-(``combiner.frame_step[3]``) through the slip steering into the form stage
-of lane 0's weight bank. Two changes after s2 take the form stage's selects
-off long nets (see the run record of the frame steps and slip withdrawal):
-the frame steps that select its phases are counted beside each weight bank,
-in the base RTL as well (02a5bb7), and the slip withdrawal is registered in
-each lane from the crossing's next request window instead of being decoded
-from the pending commit (739e0e4, ``eco/slip``). With the first alone, run
-s3_slip met neither at global route (-0.627 ns) nor routed (-0.640 ns),
-both on the withdrawal. No sign-off has been run with both, so the table
-above is still the newest comparison. The sections below give the figures of run d1 and
-its continuations d1f and d1s2.
+The final drop adds 7,515 logic cells (12.1 %) and 713 registers, and
+stays under its cap of 56 % by the project's figure (the floorplan check
+with the cap passes on its placed database). Power at the workload rises by
+7.7 mW (5.2 %). Its sign-off found outline, pins and pin order unchanged
+from the base's floorplan (frozen), and both revisions pass the pin-order
+check with the same 347 pins.
+
+Placement and clock tree
+------------------------
+
+================================== ============== ==============
+figure (s5)                        base           final drop
+================================== ============== ==============
+clock sinks, ``clk``               8,712          9,398
+mean ``clk`` arrival, after tree   2.583 ns       2.608 ns
+``clk`` arrival spread             0.412 ns       0.261 ns
+gated ``clk`` spread               0.238 ns       0.187 ns
+clock buffers                      2,751          2,806
+================================== ============== ==============
+
+The final drop's placement is denser everywhere, the weight-bank region
+included, and its weight banks keep their write margin. Its tree has 686
+more ``clk`` sinks and 55 more buffers. The spread of arrivals was smaller
+in the final drop in this run; the tree is built anew for each placement,
+so the spread is a property of each placement, not of the slip.
+
+Timing through the stages (s5)
+------------------------------
+
+================== ======================= =======================
+stage              base ``clk`` WNS / TNS  final drop
+================== ======================= =======================
+placement          -0.098 / -2.001 ns      -0.039 / -0.184 ns
+clock tree         -0.033 / -0.113 ns      -0.011 / -0.024 ns
+global route       -0.350 / -7.495 ns      -0.327 / -7.921 ns
+detailed route     -0.382 / -0.529 ns      -0.341 / -3.613 ns
+ECO stage          +0.078 / 0 ns           -0.028 / -0.059 ns
+fix stage          +0.078 / 0 ns           +0.057 / 0 ns
+================== ======================= =======================
+
+Global routing had no overflow in either revision, and both globally
+routed worst paths ran into the LMS error's multiplier operand
+(``lms_error.alternating_product``). After detailed routing the base's
+worst path ran from lane 4's frame-step copy into its form stage through a
+chain of wire buffers, and the final drop's from the valid pins into lane
+9's seed planning and from lane 4's slip stage into its form stage. Each
+ECO stage kept its second round; the final drop's fix stage then resized two
+cells (run record of the best round).
+
+The sections below are older: they give the figures of run d1 and its
+continuations d1f and d1s2, before the frame-step copies and the registered
+slip withdrawal.
 
 The final drop (``echinacea_slip``) adds the automatic slip to the base
 (specification, section Automatic slip): an energy measure in each MAC
@@ -43,8 +90,8 @@ base's outline, pins, macros and grid, and both revisions were built side by
 side by one ``make signoff`` (run d1, commit 6a2d9a7, seven threads each).
 Figures are at the slow corner in ``func`` unless a column says otherwise.
 
-Size and utilization
---------------------
+Size and utilization (d1)
+-------------------------
 
 ================================== ============== ============== =========
 figure                             base           final drop     change
@@ -65,8 +112,8 @@ cells exceed the requirement's estimate of about 8 % more than the base,
 because the squarers of the energy measure and the two-sample shift of the
 tap line came to more than that estimate (specification, section Size).
 
-Placement and clock tree
-------------------------
+Placement and clock tree (d1)
+-----------------------------
 
 The weight banks hold their margins in both revisions, and the final drop's
 placement is denser everywhere, the weight-bank region included.
@@ -87,8 +134,8 @@ The slip's 685 more ``clk`` registers sit mostly in the MAC groups and the
 lane controllers, and the tree grows by 125 buffers. The spread of arrivals
 rises by 37 ps, most of it on the gated branches (0.218 to 0.276 ns).
 
-Timing through the stages
--------------------------
+Timing through the stages (d1)
+------------------------------
 
 ================== ======================= =======================
 stage              base ``clk`` WNS / TNS  final drop
@@ -107,8 +154,8 @@ weights by one tap at the same pass start and so selects the operands of the
 form stage. The base's worst paths are of the classes in the run record of
 the fix stage.
 
-Routing and sign-off
---------------------
+Routing and sign-off (d1)
+-------------------------
 
 The two revisions did not finish the same way. The base's ECO stage ended at
 -0.105 ns, and run d1f took its database through the fix stage (sizing along

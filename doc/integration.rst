@@ -266,7 +266,8 @@ delays are the time the chip may take outside the block, and the output
 delays the time the chip needs outside it. A minimum of 0.0 ns means that
 data at a port must not change before the block's mean clock arrival. Run
 ``c1`` met hold at the antenna inputs by only 0.026 ns at the fast corner
-(``ant_valid[2]``), so there is no margin to give away there.
+(``ant_valid[2]``), and run ``s5`` by 0.091 ns (``ant_q[95]``, the base's
+worst hold), so there is little margin to give away there.
 
 ================ ============================== ==== ======== ============== ============== ================
 group            ports                          dir  clock    ``func``       ``shift``      driver or load
@@ -320,16 +321,19 @@ Metal5 straps of 1.6 um at a pitch of 60.48 um, Metal5 straps of 2.0 um at
 
 The specification's static IR-drop limit for the block is 3 % of the supply
 on each rail. It is the block's share, and the chip's drop from its supply
-to the straps adds to it. Run ``c1`` computed the drop at 1.2 V with ideal
+to the straps adds to it. Sign-off (runs ``c1`` and ``s5``) computed the drop at 1.2 V with ideal
 supplies over the whole length of each strap, so the figure holds only when
 the chip's grid ties each strap along its length.
 
 ==================================== ================================= ==========
 figure                               value                             run
 ==================================== ================================= ==========
-static IR drop, VDD                  0.11 % (1.37 mV)                  ``c1``
-static IR drop, VSS                  0.10 % (1.2 mV)                   ``c1``
-power at the workload                155.3 mW                          ``c1``
+static IR drop, VDD, base            0.107 % (1.28 mV)                 ``s5``
+static IR drop, VSS, base            0.115 % (1.37 mV)                 ``s5``
+static IR drop, VDD, final drop      0.145 % (1.74 mV)                 ``s5``
+static IR drop, VSS, final drop      0.109 % (1.31 mV)                 ``s5``
+power at the workload, base          147.0 mW                          ``s5``
+power at the workload, final drop    154.6 mW                          ``s5``
 ==================================== ================================= ==========
 
 The power is that of the testbench's workload run (twelve adapting lanes at
@@ -341,7 +345,9 @@ Test mode and scan
 
 The block has full scan in eight chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, stitched by location after global placement with lengths
-within 10 % of each other. Run ``c1`` has eight chains of 1,182 flip-flops.
+within 10 % of each other. Run ``c1`` had eight chains of 1,182
+flip-flops; in run ``s5`` the base has chains of 1,204 and 1,205 and the
+final drop of 1,293 and 1,294.
 Chain 0 starts with the ``hclk`` flip-flops and passes to ``clk`` through
 one lockup latch (``sg13g2_dllrq_1``), which opens on the falling edge of the
 launching clock. The other chains hold ``clk`` flip-flops only. No chain
@@ -356,9 +362,11 @@ rings are not accessed while the chains shift.
 ========================================== =================================== =====
 figure, ``shift``                          value                               run
 ========================================== =================================== =====
-worst setup, slow corner                   +19.1 ns, through the lockup latch  ``c1``
-worst hold, fast corner                    +0.026 ns                           ``c1``
-``make scan-shift`` on the final netlist   pass on all eight chains            ``c1``
+worst setup, slow corner, base             +18.961 ns, from the lockup latch   ``s5``
+worst hold, fast corner, base              +0.091 ns                           ``s5``
+worst setup, slow corner, final drop       +19.064 ns, from the lockup latch   ``s5``
+worst hold, fast corner, final drop        +0.103 ns                           ``s5``
+``make scan-shift`` on the final netlist   pass on all eight chains, both      ``s5``
 ========================================== =================================== =====
 
 In use the chip must hold ``test_mode`` and ``scan_en`` low, which the
@@ -375,14 +383,10 @@ been produced.
 State and gaps
 --------------
 
-Neither revision is signed off at this commit. The base passed sign-off in
-run ``s2`` on the RTL before its last change after freeze (the frame-step
-copies beside the weight banks, specification, section RTL freeze), and
-neither revision has been through sign-off since that change. The final
-drop missed setup at sign-off in run ``s2`` by -0.348 ns, and its patch has
-changed twice since for the form stage's paths (*Final drop: effect on
-timing and utilization*). The figures above that name ``c1`` were not
-measured again on later runs, which are in the run table.
+Both revisions are signed off by run ``s5`` (``make signoff`` of both
+revisions from empty build folders at 760405b), whose figures are named
+above where they were read again. The figures above that name ``c1`` were
+not measured again on later runs, which are in the run table.
 
 The following are not characterized:
 

@@ -131,3 +131,17 @@ s4,2026-12-23,02a5bb7,groute,-0.424,-12.931,0.018,0.050,0,,79935,51.7,no overflo
 s4_slip,2026-12-23,739e0e4,place,-0.116,-1.106,0.054,,,,85094,54.8,final drop with both form-stage fixes; weight write +0.536 ns; bank density 0.428 against 0.500
 s4_slip,2026-12-23,739e0e4,cts,-0.014,-0.014,0.078,0.050,,,89605,54.8,
 s4_slip,2026-12-23,739e0e4,groute,-0.152,-3.743,0.002,0.050,0,,90057,54.8,no overflow; worst from lane 5's slip stage register and from combiner.antenna_done[1] (both local)
+s5,2026-12-23,760405b,place,-0.098,-2.001,0.030,,,,75619,51.7,make signoff with --record from empty folders (tree of 9b424b6 with rounds.tcl of 760405b); weight write +0.551 ns; bank density 0.394 against 0.457
+s5,2026-12-23,760405b,cts,-0.033,-0.113,0.020,0.050,,,80056,51.7,
+s5,2026-12-23,760405b,groute,-0.350,-7.495,-0.001,0.050,0,,80431,51.7,no overflow; worst combiner.antenna_done[1] into lms_error.alternating_product (multiplier operand select)
+s5,2026-12-23,760405b,route,-0.382,-0.529,0.227,0.022,,0,80431,51.7,0 violations; worst lane[4].bank_step_copy.q[1] into formed_step[9] through seven wire buffers
+s5,2026-12-23,760405b,eco,0.078,0.000,0.261,0.096,,,82029,51.7,"round 1 +0.211 ns at repair and -0.281 ns routed; round 2 +0.041 ns and +0.078 ns routed, kept"
+s5,2026-12-23,760405b,fix,0.078,0.000,0.261,0.096,,,82029,51.7,nothing to repair (0 rounds)
+s5,2026-12-24,760405b,signoff,0.078,0.000,0.272,0.091,,0,84521,51.7,"SIGNOFF PASS echinacea (29 passed); scan-shift, four-state, pin order and floorplan check (1 listed miss) pass; power 147.0 mW"
+s5_slip,2026-12-23,760405b,place,-0.039,-0.184,0.025,,,,84622,54.8,"make signoff with --record, beside s5; weight write +0.549 ns; bank density 0.426 against 0.498"
+s5_slip,2026-12-23,760405b,cts,-0.011,-0.024,0.001,0.050,,,89184,54.8,
+s5_slip,2026-12-23,760405b,groute,-0.327,-7.921,0.008,0.047,0,,89653,54.8,no overflow; worst combiner.first into lms_error.alternating_product (multiplier operand select)
+s5_slip,2026-12-23,760405b,route,-0.341,-3.613,-0.027,0.032,,0,89653,54.8,0 violations; worst ant_in.valid_pin[0] into lane 9's seed_planned and lane 4's slip stage into the form stage
+s5_slip,2026-12-23,760405b,eco,-0.028,-0.059,0.232,0.112,,,91248,54.8,"round 1 +0.201 ns at repair and -0.280 ns routed; round 2 +0.084 ns and -0.028 ns routed, kept"
+s5_slip,2026-12-23,760405b,fix,0.057,0.000,0.228,0.106,,,91248,54.8,"one round, 2 cells resized, -0.028 ns to +0.057 ns, kept"
+s5_slip,2026-12-24,760405b,signoff,0.057,0.000,0.229,0.103,,0,93837,54.8,"SIGNOFF PASS echinacea_slip (30 passed); scan-shift, four-state, pin order and floorplan check with the 56 % cap pass; power 154.6 mW"
