@@ -12,20 +12,24 @@ clock, with twelve `RM_IHPSG13_1P_256x32_c2_bm_bist` macros.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed base of run s2 (`make signoff` at 0c20415, then
-the shift-mode stage of ddf58df), drawn by `flow/finish.tcl` and reduced to
-800 pixels and 64 colours with ImageMagick's `convert`.
+The picture is the routed base of run s5 (`make signoff` at 760405b),
+drawn by `flow/finish.tcl` and reduced to 800 pixels and 64 colours with
+ImageMagick's `convert`.
 
 ## Releases
 
 | version | commit | run | `echinacea` | `echinacea_slip` |
 |---|---|---|---|---|
 | 1.0 | 52834ec | d1 (`make signoff` of both revisions at 6a2d9a7), with d1f and d1s2 | not signed off: SIGNOFF FAIL, slack open (-0.066 ns on 3 endpoints in d1f) and record; floorplan check fails on one capture register in d1 | not signed off: SIGNOFF FAIL in d1s2, setup open (-0.591 ns on 52 endpoints) and SRAM-pin slew; own checks pass |
+| 1.1 | 760405b (design and flow; its records follow in the commit that adds this row) | s5 (`make signoff` of both revisions at 760405b, `--record`) | signed off: SIGNOFF PASS (29 passed); `--release`: `SIGNOFF PASS echinacea: 30 passed; not applicable: frozen, rebuilt, levels, faults` | signed off: SIGNOFF PASS (30 passed); `--release`: `SIGNOFF PASS echinacea_slip: 31 passed; not applicable: rebuilt, levels, faults` |
 
-Release 1.0 is the state of both revisions as delivered for integration:
-views, pin order and integration notes. Neither revision was signed off
-then, and `signoff run --release` was not run. Run s2 is newer than 1.0 and
-is not a release (see State).
+Release 1.0 was the state of both revisions as delivered for integration:
+views, pin order and integration notes; neither revision was signed off
+then, and `signoff run --release` was not run. Release 1.1 is the first in
+which both revisions are signed off, by one `make signoff` from empty
+folders (run s5). `signoff run --release` was run on each configuration on
+the build folders of s5 and its recorded figures; its last lines are in the
+table. Items that stay open are listed under State.
 
 ## Targets and measured results
 
@@ -33,112 +37,100 @@ The RTL froze at commit 5c2590b and changed after freeze at 8b6e017 (the
 registered frame start), e1db624 (the register port's read copy of the
 DELAY registers) and 02a5bb7 (the frame-step copies beside the weight
 banks), all in the frozen outline (`doc/spec.rst`, section RTL freeze).
-The table gives run s2, on the RTL before 02a5bb7; no sign-off has been run
-on 02a5bb7 yet. Figures come from run s2: `make signoff` from empty build folders
-at 0c20415, both revisions side by side at seven threads each, synthesis to
-GDS and the whole `signoff run` (signoff 1.6d) with the own scripts. Its
-base sign-off found one miss, removal in shift mode, so the base was taken
-on from its fix-stage database through the new shift-mode stage of ddf58df
-(`flow/eco_shift.tcl`) and the finish stage, and signed off again with
-`--record` (`runs/shift_removal.rst`). Figures marked s2 come from that last
-sign-off, those marked placed or stage from the stage reports of s2. Runs
-are listed in `runs/runs.csv`.
+Every figure below comes from run s5: one `make signoff
+REVISION_THREADS=7 SIGNOFF_ARGS=--record` from empty build folders at
+760405b, both revisions side by side at seven threads each, synthesis to
+GDS by make, then the whole `signoff run` (signoff 1.6d) and the own
+scripts on each revision, with `runs/signoff.csv` recorded from it (run
+record `runs/best_round.rst`). Figures marked placed or stage come from the
+stage reports of s5, the others from its sign-off. The base is signed off:
+`SIGNOFF PASS echinacea: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`. Runs are listed in `runs/runs.csv`.
 
-| target | specification | measured | source |
+| target | specification | measured (base, s5) | source |
 |---|---|---|---|
-| throughput | at least 17.5 Msps (8 cycles a sample at 140 MHz) | 17.5 Msps, `sample_cycles` 8 | bench `workload`, s2 |
+| throughput | at least 17.5 Msps (8 cycles a sample at 140 MHz) | 17.5 Msps, `sample_cycles` 8 | bench `workload`, s5 sign-off |
 | I/O latency | exactly 18 cycles after the frame | 18, checked on every output | bench, all runs |
 | loop latency | 3 passes at any input rate | 3, checked at periods 8, 9 and 18 and irregular gaps | bench `loop` |
-| coverage | 90% of lines and branches | 100% and 100% | s2 sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | s2 sign-off |
-| `clk` setup WNS, placed, slow corner | at least -0.36 ns | -0.112 ns | s2 placed |
-| `hclk` setup WNS, placed, slow corner | at least -0.50 ns | +0.020 ns | s2 placed |
-| weight-write slack, placed | at least +0.5 ns | +0.575 ns | s2 placed |
-| weight-bank density, placed | below the block's average | 0.406 against 0.458 | s2 placed |
-| outline | 1.6:1, die 3,388,600 to 3,388,700 um2 | die 2328.48 x 1455.30 um, core 2308.32 x 1432.62 um (1.600:1) | s2, `check_floorplan` |
-| utilization, own figure | 51% | 51.6 %, a listed miss of the check (the read copy, after freeze) | s2, `check_floorplan` |
-| cells as placed | about 31,000 | 76,420 at placement, 85,034 after the tree, ECO and shift stage (corrected in the specification) | s2 |
-| setup, routed, func slow | 0 | `clk` +0.036 ns, `hclk` met (met at every corner in both modes; +0.055 ns before the shift-mode stage's reroute) | s2 sign-off |
-| hold, removal, recovery | 0 | met in both modes at every corner (hold +0.033 ns at fast, removal met after the shift-mode stage) | s2 sign-off |
-| clock slew, port skew | 150 ps at typical; 0.5 ns, 1.2 ns in shift | met (103.7 ps; port skew 0.19 ns) | s2 sign-off |
-| slew and capacitance | Liberty's limits | met, SRAM pins included (worst `A_DIN` 0.545 ns against 0.595 ns) | s2 sign-off |
-| static IR drop | 3% per rail | 0.13 % on the worse rail | s2 sign-off |
-| power at the workload | none set | 147.0 mW | s2 sign-off |
-| LVS, equivalence, RTL to netlist | clean | clean (SRAMs as black boxes; `scan_out` not compared, scan_en = 0) | s2 sign-off |
-| DRC, routing, antennas | clean | clean (SRAMs as black boxes; density not checked) | s2 sign-off |
+| coverage | 90% of lines and branches | 100% and 100% | s5 sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | s5 sign-off |
+| `clk` setup WNS, placed, slow corner | at least -0.36 ns | -0.098 ns | s5 placed |
+| `hclk` setup WNS, placed, slow corner | at least -0.50 ns | +0.030 ns | s5 placed |
+| weight-write slack, placed | at least +0.5 ns | +0.551 ns | s5 placed |
+| weight-bank density, placed | below the block's average | 0.394 against 0.457 | s5 placed |
+| outline | 1.6:1, die 3,388,600 to 3,388,700 um2 | die 2328.48 x 1455.30 um (3,388,637 um2), core 2308.32 x 1432.62 um (1.600:1) | s5, `check_floorplan` and sign-off |
+| utilization, own figure | 51% | 51.66 %, a listed miss of the check (changes after freeze) | s5, `check_floorplan` |
+| cells as placed | about 31,000 | 75,619 at placement, 84,521 in the sign-off's count after the tree, ECO and shift-mode stages (corrected in the specification) | s5 |
+| setup, routed, func slow | 0 | `clk` +0.078 ns, `hclk` +0.272 ns; met at every corner in both modes | s5 sign-off |
+| hold, removal, recovery | 0 | met in both modes at every corner (hold +0.091 ns at fast; removal +0.908 ns, recovery +1.667 ns at slow) | s5 sign-off |
+| clock slew, port skew | 150 ps at typical; 0.5 ns, 1.2 ns in shift | met (123.3 ps; port skew 0.180 ns in func, 0.221 ns in shift) | s5 sign-off |
+| slew and capacitance | Liberty's limits | met, SRAM pins included (worst `A_DIN` 0.556 ns against 0.595 ns, worst `A_DOUT` 22.0 fF against 64 fF) | s5 sign-off |
+| static IR drop | 3% per rail | 0.11 % on the worse rail (VSS) | s5 sign-off |
+| power at the workload | none set | 147.0 mW at typical | s5 sign-off |
+| LVS, equivalence, RTL to netlist | clean | clean (SRAMs as black boxes; `scan_out` not compared, scan_en = 0; 365 of 31,249 RTL compare points rest on 20,000 random cycles) | s5 sign-off |
+| DRC, routing, antennas | clean | clean (SRAMs as black boxes; density not checked) | s5 sign-off |
 
-The design is one flat level, so the sign-off command's timing is already
-flat timing and no separate flat run is made. The final drop's figures, and
-the comparison with the base, are in `doc/final_drop.rst`.
+The own scripts passed on the base in the same run: `make scan-shift` on
+the final netlist (eight chains of 1,204 and 1,205 flip-flops), `make
+four-state`, the pin-order check (347 pins) and `check_floorplan.tcl` on
+the placed database with its one listed miss. The design is one flat level,
+so the sign-off command's timing is already flat timing and no separate
+flat run is made. The final drop's figures, and the comparison with the
+base, are in `doc/final_drop.rst`.
 
 ## State
 
-Neither revision is signed off at the current commit. The base was signed
-off in run s2 (`SIGNOFF PASS echinacea: 29 passed`, its last sign-off at
-ddf58df with `--record`), but not by one whole `make signoff`, and its RTL
-has changed since.
-
-Run s3 was that whole `make signoff`, at ba36713 from empty folders on a new
-machine, seven threads for each revision. Its placement of the base was not
-the same as s2's (`clk` -0.104 ns against -0.112 ns, 75,422 cells against
-76,420), and after detailed routing the base missed setup by -0.315 ns from
-the sequencer's frame steps into the form stage of lane 4's weight bank. Its
-ECO stage repaired to +0.264 ns and its route of the whole block gave back
-0.470 ns (-0.206 ns). Its second round repaired to +0.173 ns, and its
-route left -1.398 ns on the same class, which the stage kept as its result,
-because it keeps its last round. The run was stopped there, when the
-base RTL changed for that class (`runs/form_stage_steps.rst`). Its
-final-drop half was stopped at placement, because the final drop's result
-at that commit was known from s2.
-
-Commit 02a5bb7 counts the form stage's two phases after the frame start in
-a copy beside each weight bank (specification, section RTL freeze), and the
-final drop's patch registers its slip withdrawal in each lane from the
-crossing's next request window (739e0e4), which took the next class of the
-final drop (run s3_slip: -0.640 ns routed, from the pending commit into
-lane 10's form stage). Bench, coverage and mutants pass on both revisions,
-and each new simulation assertion was seen to fail on a damaged copy.
-Runs s4 (base at 02a5bb7) and s4_slip (final drop at 739e0e4) were built
-from empty folders at seven threads each. Both globally routed without
-overflow and with the frame-step and withdrawal classes gone: the base at
--0.424 ns, now from the combiner's `antenna_done` register into the LMS
-error's products, and the final drop at -0.152 ns on local paths.
-Neither reached sign-off within the session (`runs/form_stage_steps.rst`).
-
-`signoff/pending` lists the open sign-off items with their figures and
-causes. It holds rows for setup on both revisions, which must be removed
-before a run that is expected to pass, because the sign-off command fails a
-check whose row has nothing failing under it.
+Both revisions are signed off at 760405b by one `make signoff` from empty
+build folders (run s5, `runs/best_round.rst`): `SIGNOFF PASS echinacea`
+and `SIGNOFF PASS echinacea_slip`, the own scripts passing on both, and
+`runs/signoff.csv` recorded from that run. `signoff/pending` is empty.
+The commits after 760405b change records and documents only.
 
 Closed in this revision:
 
-- The frame-step class of the form stage, in both revisions, by the copies
-  of 02a5bb7 (judged at placement and global route, see
-  `runs/form_stage_steps.rst`).
-- The final drop's slip withdrawal from the pending commit (739e0e4).
+- Setup of the base after routing. The frame-step copies of 02a5bb7 took
+  the frame-step class out of the form stage; the remaining misses after
+  detailed routing (s5 base -0.382 ns on 3 endpoints, final drop -0.341 ns
+  on 31) were repaired by the ECO stage and, in the final drop, by one round
+  of the fix stage.
+- The ECO and fix stages hand on their best round, not their last
+  (9b424b6, 760405b). In s3 the old rule handed on -1.398 ns where the
+  first round had -0.206 ns.
+- The final drop's sign-off, with the registered slip withdrawal of
+  739e0e4 (+0.057 ns setup, 54.8 % utilization by the project's figure
+  against its 56 % cap).
+- The hand-off views of both revisions (`make views`, `VIEWS PASS` on
+  each) and release 1.1.
 
 Open:
 
-- One whole `make signoff` from an empty folder at the current commit, for
-  both revisions, which has to show the two fixes through routing and
-  sign-off.
-- The ECO stage's whole reroute still gives back what its repair gains (s3
-  base: +0.264 ns at the first repair and -0.206 ns after its route, +0.173
-  ns and -1.398 ns in the second round; s2 final drop: +0.066 ns, -0.421
-  ns), and the stage keeps its last round even when the round before was
-  better. Its rounds should route along the kept guides, as
-  the fix and shift-mode stages do, with incremental global routing for the
-  new buffers.
+- The ECO stage still routes the whole block after each repair, and each
+  route gave back about 0.5 ns of what the repair gained (s5: +0.211 ns at
+  the repair and -0.281 ns routed in the base's first round). It closed in
+  s5 because the second round held, not because the route keeps the
+  repaired nets. Routing only the changed nets among the kept wires failed
+  (run record of the ECO stage). The branch of the best-round rule that ends
+  the stage on a worse round did not run in s5.
 - Placement differs between machines at the same commit and thread count
-  (s2 and s3), so a margin that one machine shows can be missing on the
-  next.
+  (s2, s3 and s5 placed the base at -0.112, -0.104 and -0.098 ns), so a
+  margin that one machine shows can be missing on the next. The sign-off
+  of s5 holds 0.078 ns (base) and 0.057 ns (final drop) of setup margin at
+  the slow corner.
+- Utilization of the base by the project's figure is 51.66 % against the
+  target of 51 +-0.5 %, a listed miss of the floorplan check, from the two
+  changes after freeze.
 - R28 of the design review: a fabric reset during a pending commit can let a
   bank write reach that commit. Not fixed.
 - A final-drop mutant survives (`lane[10].tapline.hold` stuck at 0), and a
   base mutant (`sched.idle_reg` stuck at 1), both listed in
   `doc/verification.rst`.
-- Size: 85,034 cells placed in the base (s2) against the requirement's
-  estimate of 31,000, corrected in the specification.
+- Size: 84,521 cells placed in the base (s5, sign-off's count) against the
+  requirement's estimate of 31,000, corrected in the specification.
+- Equivalence of the netlists with the RTL is not a full proof: 365 of
+  31,249 compare points in the base and 462 of 33,391 in the final drop
+  rest on 20,000 random cycles (sign-off's note), `scan_out` is not
+  compared, and only scan_en = 0 is compared. DRC and LVS treat the SRAMs as
+  black boxes, and density is not checked.
 
 ## Documents
 
@@ -173,13 +165,10 @@ The test command is `.ci/run`, which runs `make ci`:
   rail at least every two TopMetal1 pitches), and the same check on a
   damaged copy, which must fail
 
-From a clean clone with an empty HOME, `.ci/run` at 981297f passed its
-base part (function checks, four-state, placement, `--early` and the
-floorplan checks) beside runs s4 and s4_slip. Its final-drop part was still
-running when this revision landed, and the same checks had passed
-separately on the same patch content (bench 16 of 16, coverage and mutants,
-and `--early` on the synthesized netlist). The last whole `.ci/run` to pass
-locally was at 0c20415, in 25 minutes 38 s on eight threads.
+CI on the landing of d838ddf passed in 48 minutes 16 s, over the 30
+minutes aimed at; the commits since then change the ECO and fix stages,
+which CI does not run, the Makefile's input lists of those two stages, and
+records. `.ci/run` was not run locally in this revision.
 Stages are `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
 `eco`, `fix`, `shift` and `finish` (GDS). Results go to `build/`; each stage reruns when
 the content of its inputs or settings changes. `make signoff` rebuilds both
@@ -191,8 +180,7 @@ on each (`scan-shift` on the final netlist, `four-state` on the revision's
 RTL, `check_floorplan.tcl` on the placed database, with the final drop's
 56 % cap, and `check-pin-order` on the routed database). The verdicts of
 each revision go to `logs/verdict.log` in its folder. Both revisions to
-sign-off take about three and a half hours on this machine (runs d1 and
-s2). `SIGNOFF_ARGS` passes extra arguments to each sign-off run, such as
+sign-off took four hours in run s5 (22:01 to 01:58 on this machine). `SIGNOFF_ARGS` passes extra arguments to each sign-off run, such as
 `--record`.
 `make views` writes the hand-off views of both revisions into
 `build/views/REVISION/` (GDS, abstract LEF, Liberty at slow, typ and fast
