@@ -54,7 +54,7 @@ SHIFT_INPUTS := $(OUT)/6_fix.odb flow/libs.tcl flow/eco_shift.tcl flow/layer_rc.
 	$(SDC_SHIFT) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 FINISH_INPUTS := $(OUT)/6_shift.odb flow/libs.tcl flow/finish.tcl $(PLATFORM_DIR)/sg13g2.lyt $(GDS_FILES)
 
-.PHONY: all synth floorplan place cts groute route eco fix shift finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-flow ci-slip signoff signoff-base signoff-slip clean FORCE
+.PHONY: all synth floorplan place cts groute route eco fix shift finish fit-layer-rc early check-floorplan check-floorplan-fails check-setup-fails ci ci-function ci-flow ci-slip signoff signoff-base signoff-slip clean FORCE
 all: place
 
 synth: $(OUT)/synth.v
@@ -228,14 +228,32 @@ ci-flow: early check-floorplan check-floorplan-fails check-setup-fails
 
 # continuous integration: the test command
 CI_OUT := build/ci
+# The three parts share no files and run side by side, each as a serial
+# make: the placement part at the flow's THREADS, so that its placement is
+# the one a serial run gives, and the function checks of each revision at
+# CI_PART_THREADS. A part's output goes to its log, printed when all end.
+CI_PART_THREADS ?= 4
+CI_PARTS := function flow slip
 ci:
+	@mkdir -p $(CI_OUT)
+	status=0; pids=; \
+	$(MAKE) -j1 ci-function THREADS=$(CI_PART_THREADS) > $(CI_OUT)/part_function.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) -j1 ci-flow OUT=$(CI_OUT)/flow > $(CI_OUT)/part_flow.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) -j1 ci-slip THREADS=$(CI_PART_THREADS) > $(CI_OUT)/part_slip.log 2>&1 & pids="$$pids $$!"; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $(CI_PARTS); do echo "== CI part $$part"; cat $(CI_OUT)/part_$$part.log; done; \
+	if [ $$status -ne 0 ]; then echo "CI FAIL: a part failed, see above"; else echo "CI PASS: function, flow and slip parts"; fi; \
+	exit $$status
+
+# continuous integration of the base's function: bench, mutants and
+# coverage by the sign-off command, and the four-state check with its
+# failing case
+ci-function:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/echinacea.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function -j $(THREADS) \
 		> $(CI_OUT)/function.log 2>&1 || { tail -n 40 $(CI_OUT)/function.log; exit 1; }
 	@grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' $(CI_OUT)/function.log
 	$(MAKE) four-state four-state-fails
-	$(MAKE) ci-flow OUT=$(CI_OUT)/flow
-	$(MAKE) ci-slip
 
 # continuous integration of the final drop: its function checks on the
 # patched copy, and --early on its synthesized netlist
