@@ -165,10 +165,16 @@ The test command is `.ci/run`, which runs `make ci`:
   rail at least every two TopMetal1 pitches), and the same check on a
   damaged copy, which must fail
 
-CI on the landing of d838ddf passed in 48 minutes 16 s, over the 30
-minutes aimed at; the commits since then change the ECO and fix stages,
-which CI does not run, the Makefile's input lists of those two stages, and
-records. `.ci/run` was not run locally in this revision.
+`make ci` runs three parts side by side, each a serial make with its own
+log in `build/ci/part_*.log`, printed when all have ended: the base's
+function checks and four-state check, and the final drop's checks, at
+`CI_PART_THREADS` (4) each, beside the synthesis-to-placement part at the
+flow's eight threads, so that its placement is the one a serial run gives.
+CI fails when any part fails (seen on a PATH without `signoff` and
+`yosys`: all three parts failed and `make ci` exited non-zero). From a
+clean clone of e8889a8 with an empty HOME, `.ci/run` passed in 14 minutes
+8 s on this machine; in sequence, CI on the landing of d838ddf had taken
+48 minutes 16 s.
 Stages are `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
 `eco`, `fix`, `shift` and `finish` (GDS). Results go to `build/`; each stage reruns when
 the content of its inputs or settings changes. `make signoff` rebuilds both
