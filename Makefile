@@ -262,6 +262,7 @@ ci-slip: slip-src
 	signoff run signoff/echinacea_slip.toml --only lock,design,bench,mutants --out $(CI_OUT)/slip -j $(THREADS) \
 		> $(CI_OUT)/slip.log 2>&1 || { tail -n 40 $(CI_OUT)/slip.log; exit 1; }
 	@grep -E '^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' $(CI_OUT)/slip.log
+	$(MAKE) fabric-skew fabric-skew-fails
 	$(MAKE) synth OUT=$(CI_OUT)/slip_flow RTL_FILES="$(SLIP_RTL)"
 	signoff run signoff/echinacea_slip.toml -D out=$(CI_OUT)/slip_flow --early $(CI_OUT)/slip_flow/synth.v \
 		--out $(CI_OUT)/slip_early -j $(THREADS) > $(CI_OUT)/slip_early.log 2>&1 || { tail -n 30 $(CI_OUT)/slip_early.log; exit 1; }
@@ -312,6 +313,7 @@ signoff-slip:
 	grep -E '^(FAIL|ERROR) |^SIGNOFF' $(SLIP_OUT)/logs/signoff.log; \
 	$(MAKE) scan-shift OUT=$(SLIP_OUT) OWN=$(SLIP_OUT)/own || status=1; \
 	$(MAKE) four-state OWN=$(SLIP_OUT)/own RTL_FILES="$(SLIP_RTL)" || status=1; \
+	$(MAKE) fabric-skew OWN=$(SLIP_OUT)/own || status=1; \
 	$(MAKE) slip-check-floorplan SLIP_OUT=$(SLIP_OUT) || status=1; \
 	$(MAKE) check-pin-order-slip SLIP_OUT=$(SLIP_OUT) || status=1; \
 	} > $(SLIP_OUT)/logs/verdict.log 2>&1; \
@@ -368,6 +370,27 @@ four-state-fails:
 	grep -q '^FOUR STATE FAIL .* the first on ahb_hreadyout' $(FOUR_STATE_DAMAGED).log
 	@grep '^FOUR STATE FAIL' $(FOUR_STATE_DAMAGED).log
 	@echo "the four-state check failed without the ahb_hreadyout reset, as it must"
+
+# final drop: a fabric reset at a commit's copy point, with the reset state
+# reaching the request window and the lanes' withdrawal registers on
+# different clk edges (tb/fabric_skew_tb.sv), on the patched copy
+.PHONY: fabric-skew fabric-skew-fails
+FABRIC_SKEW_DAMAGED := $(OWN)/fabric_skew_damaged
+fabric-skew:
+	bash scripts/fabric_skew.sh $(OWN)/fabric_skew $(SLIP_RTL)
+
+# The check must fail on a request window whose next state takes the
+# asynchronous fabric reset state, as the lanes' withdrawal registers do not.
+fabric-skew-fails:
+	@mkdir -p $(FABRIC_SKEW_DAMAGED)
+	sed 's/assign requests_next = ~fabric_reset_seen/assign requests_next = fabric_run \& ~fabric_reset_seen/' \
+		$(SLIP_SRC)/rtl/cmb_cdc.v > $(FABRIC_SKEW_DAMAGED)/cmb_cdc.v
+	! cmp -s $(SLIP_SRC)/rtl/cmb_cdc.v $(FABRIC_SKEW_DAMAGED)/cmb_cdc.v
+	bash scripts/fabric_skew.sh $(FABRIC_SKEW_DAMAGED) $(filter-out $(SLIP_SRC)/rtl/cmb_cdc.v,$(SLIP_RTL)) \
+		$(FABRIC_SKEW_DAMAGED)/cmb_cdc.v > $(FABRIC_SKEW_DAMAGED).log 2>&1; test $$? -eq 1
+	test $$(grep -c '^FABRIC SKEW FAIL branch .*disagree' $(FABRIC_SKEW_DAMAGED).log) -eq 2
+	@grep '^FABRIC SKEW FAIL' $(FABRIC_SKEW_DAMAGED).log
+	@echo "the fabric-skew check failed on both branches with the reset state in the window's next state, as it must"
 
 # final drop: the frozen RTL, testbench, model and cases with the patches of
 # eco/slip applied to a copy, and the cases written again by the patched model

@@ -78,7 +78,7 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["cdc.fabric_reset_sync.stage"]
 modes = ["func"]
-reason = "the fabric reset state reaches clk through a reset synchronizer"
+reason = "the fabric reset is released to clk through a reset synchronizer; its asynchronous assertion is sampled as data by one register, fabric_reset_seen, and the request window and every other clk register take it from that register"
 
 [[crossing]]
 scheme = "reset"

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
---- a/rtl/cmb_ahb_regs.v	2026-12-23 15:14:15.385916225 +0000
-+++ b/rtl/cmb_ahb_regs.v	2026-12-23 17:24:22.769304708 +0000
+--- a/rtl/cmb_ahb_regs.v	2026-12-24 19:23:41.422099994 +0000
++++ b/rtl/cmb_ahb_regs.v	2026-12-24 19:23:41.432173740 +0000
 @@ -18,6 +18,7 @@
      output reg          commit_req,
      output reg          read_req,
@@ -122,8 +122,8 @@ diff -ruN a/rtl/cmb_ahb_regs.v b/rtl/cmb_ahb_regs.v
          end
  
 diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
---- a/rtl/cmb_cdc.v	2026-12-23 15:14:15.386434928 +0000
-+++ b/rtl/cmb_cdc.v	2026-12-23 17:32:39.370193710 +0000
+--- a/rtl/cmb_cdc.v	2026-12-24 19:23:41.422563991 +0000
++++ b/rtl/cmb_cdc.v	2026-12-24 19:32:11.446101503 +0000
 @@ -8,6 +8,7 @@
      input               commit_req,
      input               read_req,
@@ -165,18 +165,23 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
  );
  
      wire commit_toggle;
-@@ -50,6 +58,10 @@
+@@ -50,6 +58,15 @@
      reg sample_active;
      reg fabric_reset_seen;
      reg [3:0] ignore_count;
-+    // The window is registered from the next state of the two registers
-+    // above. Decoded from them, it led the slip withdrawal into the weight
-+    // banks' form stage (run d1s2: -0.591 ns).
++    // The window is registered from the two registers above, so that the
++    // lanes can take its next state for their withdrawal registers.
++    // fabric_run falls asynchronously and is sampled by fabric_reset_seen
++    // alone: taken into the window's next state as well, one edge could load
++    // the window and the lanes' withdrawal registers with different values.
++    // The window closes one edge after fabric_reset_seen is set, two edges
++    // after hresetn falls, which is still before the cleared request toggle
++    // can leave its four-stage synchronizer.
 +    reg requests_open;
      reg commit_taken;
      reg read_taken;
      reg [3:0] cfg_mu;
-@@ -132,16 +144,17 @@
+@@ -132,16 +149,17 @@
          if (!rst_sync_n) begin
              fabric_reset_seen <= 1'b0;
              ignore_count <= 4'd10;
@@ -192,11 +197,11 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
  
 -    wire requests_open = ~fabric_reset_seen & (ignore_count == 4'd0);
 -
-+    assign requests_next = fabric_run & ~fabric_reset_seen & (ignore_count <= 4'd1);
++    assign requests_next = ~fabric_reset_seen & (ignore_count <= 4'd1);
      assign commit_pending = requests_open & (commit_toggle ^ commit_taken);
      assign read_pending = requests_open & (read_toggle ^ read_taken);
  
-@@ -149,6 +162,7 @@
+@@ -149,6 +167,7 @@
      wire read_copy = read_now & read_pending;
  
      assign status_clear = read_copy & read_status;
@@ -204,7 +209,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
  
      // either reset leaves the toggles at 0, so the taken copies are held at 0
      // while requests are closed and an early request waits instead of being
-@@ -177,6 +191,8 @@
+@@ -177,6 +196,8 @@
              cfg_shift <= 4'd0;
              cfg_delay <= 108'd0;
              cfg_frac <= 48'd0;
@@ -213,7 +218,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
          end else if (commit_copy) begin
              cfg_lane_en <= bank_lane_en;
              cfg_adapt_en <= bank_adapt_en;
-@@ -185,6 +201,8 @@
+@@ -185,6 +206,8 @@
              cfg_shift <= bank_shift;
              cfg_delay <= bank_delay;
              cfg_frac <= bank_frac;
@@ -222,7 +227,7 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
          end
  
      assign cfg_mu_next = commit_copy ? bank_mu : cfg_mu;
-@@ -197,7 +215,8 @@
+@@ -197,7 +220,8 @@
  
      // read hold
      wire [17:0] weight_word = weights[read_index * 18 +: 18];
@@ -233,8 +238,8 @@ diff -ruN a/rtl/cmb_cdc.v b/rtl/cmb_cdc.v
      always @(posedge clk)
          if (read_copy)
 diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
---- a/rtl/cmb_cmac.v	2026-12-23 15:14:15.386861808 +0000
-+++ b/rtl/cmb_cmac.v	2026-12-23 17:24:22.770316235 +0000
+--- a/rtl/cmb_cmac.v	2026-12-24 19:23:41.422837823 +0000
++++ b/rtl/cmb_cmac.v	2026-12-24 19:23:41.430314461 +0000
 @@ -6,7 +6,9 @@
      input       [7:0]   sample_q,
      output reg  [17:0]  product_rr,
@@ -255,8 +260,8 @@ diff -ruN a/rtl/cmb_cmac.v b/rtl/cmb_cmac.v
 +
  endmodule
 diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
---- a/rtl/cmb_mac_array.v	2026-12-23 15:14:15.387935822 +0000
-+++ b/rtl/cmb_mac_array.v	2026-12-23 17:24:22.770561014 +0000
+--- a/rtl/cmb_mac_array.v	2026-12-24 19:23:41.423851611 +0000
++++ b/rtl/cmb_mac_array.v	2026-12-24 19:23:41.430523837 +0000
 @@ -7,7 +7,10 @@
      input   [1727:0]            weights,
      input   [1151:0]            tap_sample,
@@ -314,8 +319,8 @@ diff -ruN a/rtl/cmb_mac_array.v b/rtl/cmb_mac_array.v
              end
          end
 diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
---- a/rtl/cmb_ring.v	2026-12-23 15:14:15.388344548 +0000
-+++ b/rtl/cmb_ring.v	2026-12-23 17:24:22.770826301 +0000
+--- a/rtl/cmb_ring.v	2026-12-24 19:23:41.424187368 +0000
++++ b/rtl/cmb_ring.v	2026-12-24 19:23:41.430794423 +0000
 @@ -7,32 +7,40 @@
      input          lane_stop,
      input          frame_start,
@@ -387,8 +392,8 @@ diff -ruN a/rtl/cmb_ring.v b/rtl/cmb_ring.v
      assign read_sample = valid ? half : 16'd0;
 diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 --- a/rtl/cmb_slip.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip.v	2026-12-23 17:32:51.643596538 +0000
-@@ -0,0 +1,201 @@
++++ b/rtl/cmb_slip.v	2026-12-24 19:32:17.247667530 +0000
+@@ -0,0 +1,204 @@
 +module cmb_slip #(
 +    parameter NUM_MACS = 6,
 +    parameter LANE = 0
@@ -535,7 +540,10 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +    // first form phase drops the steering then. The copy also needs a
 +    // pending commit on its edge. While a copy is ready the request toggle
 +    // cannot change, and a fabric reset closes the request window before its
-+    // cleared toggle arrives, so the window's next state stands for it. Taken
++    // cleared toggle arrives, so the window's next state stands for it. That
++    // next state comes from registers alone, never from the asynchronous
++    // fabric reset state, so the window and this register load the same
++    // value on every edge. Taken
 +    // from the pending commit itself, the withdrawal missed the form stage by
 +    // 0.63 ns at global route (run s3_slip).
 +    always @(posedge clk or negedge rst_n)
@@ -592,7 +600,7 @@ diff -ruN a/rtl/cmb_slip.v b/rtl/cmb_slip.v
 +endmodule
 diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 --- a/rtl/cmb_slip_measure.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cmb_slip_measure.v	2026-12-23 17:24:22.771301172 +0000
++++ b/rtl/cmb_slip_measure.v	2026-12-24 19:23:41.432286054 +0000
 @@ -0,0 +1,122 @@
 +module cmb_slip_measure #(
 +    parameter UNITS = 2,
@@ -717,8 +725,8 @@ diff -ruN a/rtl/cmb_slip_measure.v b/rtl/cmb_slip_measure.v
 +
 +endmodule
 diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
---- a/rtl/cmb_tapline.v	2026-12-23 15:14:15.389675293 +0000
-+++ b/rtl/cmb_tapline.v	2026-12-23 17:24:22.771529480 +0000
+--- a/rtl/cmb_tapline.v	2026-12-24 19:23:41.424905713 +0000
++++ b/rtl/cmb_tapline.v	2026-12-24 19:23:41.432345757 +0000
 @@ -4,6 +4,9 @@
      input          rst_n,
      input          shift,
@@ -756,8 +764,8 @@ diff -ruN a/rtl/cmb_tapline.v b/rtl/cmb_tapline.v
      end
  
 diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
---- a/rtl/cmb_weight_bank.v	2026-12-23 15:14:15.389932706 +0000
-+++ b/rtl/cmb_weight_bank.v	2026-12-23 17:24:22.771858537 +0000
+--- a/rtl/cmb_weight_bank.v	2026-12-24 19:23:41.425040610 +0000
++++ b/rtl/cmb_weight_bank.v	2026-12-24 19:23:41.431223764 +0000
 @@ -19,6 +19,9 @@
      input   [8:0]   dither,
      input           carry_set,
@@ -848,8 +856,8 @@ diff -ruN a/rtl/cmb_weight_bank.v b/rtl/cmb_weight_bank.v
  
              always @(posedge clk)
 diff -ruN a/rtl/echinacea.v b/rtl/echinacea.v
---- a/rtl/echinacea.v	2026-12-23 18:33:06.471171322 +0000
-+++ b/rtl/echinacea.v	2026-12-23 18:33:06.469664116 +0000
+--- a/rtl/echinacea.v	2026-12-24 19:23:41.425212221 +0000
++++ b/rtl/echinacea.v	2026-12-24 19:23:41.431379278 +0000
 @@ -33,12 +33,15 @@
  
      localparam integer N = 48 / NUM_MACS;
