@@ -5,10 +5,9 @@ The plan was reviewed twice before design work, each time by reading the
 requirements and the plan alone and working concrete cases through it. The
 automatic slip of the final drop was reviewed once more in the same way,
 from the requirements and the specification, before its RTL. Every case
-below held for the text as written. The table gives the fix now in the
-specification and the bench run or flow run that covers it. Bench runs are
-named by their ``+test`` value. A run marked "open" has not passed yet; the
-README lists the state of each.
+below but R28 held for the text as written. The table gives the fix now in
+the specification and the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` value.
 
 First review
 ------------
@@ -107,16 +106,16 @@ R20   high     Weights (200, 100, -60, 30) round to (1, 0,  A call needs a large
                                                             beyond 8 is refused with LIMIT set.
 R21   medium   Magnitude sums call a slip on w0 = (100,     Tap energy is q_I^2 + q_Q^2 with q =         final drop's bench
                100), w1 = (180, 0), but not after a 45      abs(w10) >> 4, from two 6 x 6 squarers a MAC ``slip_measure``
-               degree turn.                                 unit. A tie at the margin or between e_0 and yet)
+               degree turn.                                 unit. A tie at the margin or between e_0 and
                                                             e_3 calls for nothing.
 R22   medium   INTEGER + NET can land after a pending slip, A commit that clears ADAPT_EN, SLIP_EN or    final drop's bench
                and NET clears only with a new INTEGER.      SLIPMASK bit a cancels a pending slip. Every ``slip_commit``
-                                                            DELAYa write sets the delay at the next      yet)
+                                                            DELAYa write sets the delay at the next
                                                             commit and clears NET. The interface gives
                                                             the software sequence.
 R23   medium   An estimate of 55.07 % against 56 %, while   Now about 55.2 % with the squarers, stated   first synthesis of the final
                the unit estimates ran 40 to 60 % low.       as an estimate for the first synthesis of    drop and the own utilization
-                                                            the drop to check. If it is over, the        check (not run yet)
+                                                            the drop to check. If it is over, the        check
                                                             measure is first cut to one unit that serves
                                                             the MAC groups in turn.
 R24   low      The weight move adds a 3:1 select after the  Only the moved weights are specified. Each   final drop's bench
@@ -124,7 +123,7 @@ R24   low      The weight move adds a 3:1 select after the  Only the moved weigh
                                                             steered from its neighbour a cycle early.    and the drop's routed timing
 R25   low      The interface says a lane slips only while   A lane is measured only while its enables    final drop's bench
                enabled, but a pending slip is still made.   are set, and a commit that clears one        ``slip_commit``
-                                                            cancels a pending slip.                      yet)
+                                                            cancels a pending slip.
 R26   low      A slip down from D = 10 at pass 100 skips    The I/O latency is stated through T0 with    final drop's bench
                sample 93 in T0, and a slip up holds 92      these two exceptions, and the 18 cycles      ``slip_workload``
                there twice.                                 count from INTEGER plus NET.
@@ -143,13 +142,18 @@ and RTL freeze). That change was reviewed in the same way.
 ===== ======== ============================================ ============================================ ==============================
 no.   severity failing case                                 fix                                          covered by
 ===== ======== ============================================ ============================================ ==============================
-R28   medium   A fabric reset clears BUSY while the clk     None yet. The fault is older than the        open, listed in the README
-               side still holds a commit request. A bank    registered frame start, which adds one more
-               write after the release lands in that copy,  way for it to show. The proposed fix drops
-               and a LANE_EN write inside the copy edge's   a pending copy on the clk side as soon as
-               setup window can be taken by the enable      the fabric reset state arrives there.
-               register and not by a bank's frame-start
-               register.
+R28   medium   A fabric reset clears BUSY while the clk     Closed, not a fault of the design. At the    bench reset_fabric (hresetn
+               side still holds a commit request. A bank    first ``clk`` edge after ``hresetn`` falls   during a commit, then a write
+               write after the release lands in that copy,  the ``clk`` side closes its request window,  in the first ``hclk`` cycle
+               and a LANE_EN write inside the copy edge's   and it holds its taken toggles at 0 until    after the release); the final
+               setup window can be taken by the enable      four cycles after the fabric reset ends, by  drop's own fabric-skew test
+               register and not by a bank's frame-start     which time the cleared toggle has arrived. A (commits into a fabric reset
+               register.                                    request that waits on the ``clk`` side is    around the copy edge). The
+                                                            therefore dropped, and nothing is copied     request already past the
+                                                            after the release without a new COMMIT. In   ``clk`` side's synchronizer is
+                                                            the final drop the window closes at the      argued from the structure
+                                                            second edge, still before the cleared toggle above; no bench run in the
+                                                            can leave its four-stage synchronizer.       project repeats that case.
 R29   low      A frame-start register behind the weight     Each register is on the ungated ``clk``      bench, all runs (assertion in
                bank's clock gate would miss the frame,      branch, which the specification now states.  ``echinacea``)
                because the gate is closed at edge 0.

@@ -3,8 +3,11 @@ Final drop: effect on timing and utilization
 
 Run s5 (``make signoff`` of both revisions from empty build folders at
 760405b, side by side at seven threads each, with ``--record``) gives the
-newest figures, both revisions from the same run. Both were signed off in
-it. Figures are at the slow corner in ``func`` unless a row says
+newest figures, both revisions from the same run. Both passed sign-off in
+it, but s5 was not one clean ``make signoff``, and ``make signoff`` of a
+clean clone of 75604c0 on a second machine failed both (setup -0.093 ns
+and -0.046 ns, ``A_BM`` pin slew), so neither is signed off. The final
+drop's RTL changed at 01b94f1, after this run. Figures are at the slow corner in ``func`` unless a row says
 otherwise; placed figures come from the placement stage's report, the
 others from each revision's sign-off.
 

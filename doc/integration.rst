@@ -214,7 +214,8 @@ Resets
 Both resets are active low. Assertion is asynchronous in both domains.
 
 ``rst_n`` resets the sample domain and is released through a two-stage
-synchronizer on ``clk``. It must be held low for at least 4 ``clk`` cycles.
+synchronizer on ``clk``. It must be held low for at least 4 ``clk`` cycles,
+and ``hclk`` must run while ``rst_n`` is low.
 The release may come at any time while ``clk`` runs, because the block
 synchronizes it.
 
@@ -250,13 +251,10 @@ Fabric reset alone
 The AHB-Lite slave and the handshake registers of both domains are cleared.
 The shadow bank, the copied configuration and the sample path keep running
 as they were, so the combined output continues. A commit or read in flight
-is dropped unless its request had already reached the ``clk`` side, in
-which case the copy is still made. Software commits again after the reset.
-An access in the first ``hclk`` cycle after the release is served normally.
-
-A fabric reset during a pending commit can let a later bank write reach that
-commit. This is open as finding R28 of the design review, so the chip
-should not assert ``hresetn`` while software may be committing.
+is dropped unless its copy is made by the first ``clk`` edge after
+``hresetn`` falls (the second in the final drop). Software commits again
+after the reset. An access in the first ``hclk`` cycle after the release is
+served normally.
 
 Port budgets
 ------------
@@ -383,9 +381,12 @@ been produced.
 State and gaps
 --------------
 
-Both revisions are signed off by run ``s5`` (``make signoff`` of both
-revisions from empty build folders at 760405b), whose figures are named
-above where they were read again. The figures above that name ``c1`` were
+Neither revision is signed off. Run ``s5`` (760405b), whose figures are
+named above where they were read again, passed both but was not one clean
+``make signoff``; ``make signoff`` of a clean clone of 75604c0 on a second
+machine failed both (setup -0.093 ns and -0.046 ns, ``A_BM`` pin slew 0.695
+ns and 0.653 ns against 0.595 ns). The final drop's RTL changed at 01b94f1
+(the request window at a fabric reset). The figures above that name ``c1`` were
 not measured again on later runs, which are in the run table.
 
 The following are not characterized:

@@ -39,7 +39,8 @@ port                     dir   width  clock   function
 Samples are 8-bit two's complement. Every antenna input is registered at the
 pin, and every output comes from a register. ``ant_valid`` also feeds the
 frame-start decision ahead of a register in each weight bank, within the same
-input budget. All outputs are 0 after reset.
+input budget. All outputs are 0 after reset, except ``ahb_hreadyout``,
+which is 1.
 
 Antenna streams
 ---------------
@@ -70,21 +71,25 @@ must be 0.
 transfer                            response
 =================================== ====================================================
 IDLE or BUSY, or ``ahb_hsel`` low   OKAY, no wait state
-``ahb_hsize`` other than word       ERROR
-``ahb_haddr[1:0]`` not 0            ERROR
+``ahb_hsize`` other than word       ERROR at any address
+``ahb_haddr[1:0]`` not 0            ERROR at any address
 local register read or write        OKAY, no wait state
+write to INFO, STATUS, WEIGHT or    OKAY, no wait state, no effect (nothing is cleared)
+SLIPCOUNT
 bank write while commit busy        wait states until the acknowledge, then OKAY
 COMMIT write while commit busy      wait states until the acknowledge, then OKAY
 ``clk`` register read               wait states until the word arrives, then OKAY
 ``clk`` register read while the     ERROR
-sample domain is in reset
+sample domain is in reset, or still
+pending when the reset is seen on
+``hclk``
 unmapped or reserved address        OKAY, reads 0, writes ignored
 =================================== ====================================================
 
-An ERROR response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp``
-high, then both high. The response of a local access is registered from the
-address phase, so ``ahb_hreadyout`` and ``ahb_hresp`` are valid in the first
-data-phase cycle. A read that directly follows a write to the same register
+An ERROR response has no effect. It takes two cycles: ``ahb_hreadyout`` low
+with ``ahb_hresp`` high, then both high. The response of a local access is
+registered from the address phase, so ``ahb_hreadyout`` and ``ahb_hresp`` are
+valid in the first data-phase cycle. A read that directly follows a write to the same register
 returns the new value. ``ahb_hrdata`` is 0 outside a read's last data-phase
 cycle.
 
@@ -124,6 +129,8 @@ Unlisted bits read 0 and ignore writes. Every register resets to 0; INFO
 reads 0x0000_0806 with six MAC units. RC means clear on read: the read
 returns the lane-miss bits and overrun count and clears them in the same
 ``clk`` cycle, and an event in that cycle counts toward the next read.
+STATUS is copied and cleared just after a pass start, as a weight is, or
+while idle.
 Bank registers are cleared only while both domains are in reset. RELOAD is
 cleared when the commit that carries it is acknowledged. SAMPLE_RESET reads 1
 while the sample domain is in reset, as seen on ``hclk``. It falls at the same
@@ -192,10 +199,12 @@ Commit
 
 A write of 1 to COMMIT[0] sets BUSY and sends a request to the ``clk`` domain,
 which copies the whole bank at the next pass start, or at once when no frame
-has started for 4N cycles, and returns an acknowledge. BUSY reads 1 until the
-acknowledge arrives. While BUSY is set, writes to CONTROL, RELOAD, PARAM,
-DELAY, COMMIT and, in the final drop, SLIPMASK wait with ``ahb_hreadyout``
-low; reads do not.
+has started for 4N cycles, counted from edge 0 of the last frame, so the copy
+lands at edge 4N + 2 or later. The ``clk`` side then returns an acknowledge.
+BUSY reads 1 until the acknowledge arrives, and clears within the bounds of a
+``clk`` register read, counted from the COMMIT write. While BUSY is set,
+writes to CONTROL, RELOAD, PARAM, DELAY, COMMIT and, in the final drop,
+SLIPMASK wait with ``ahb_hreadyout`` low; reads do not.
 
 Where requests meet
 -------------------
@@ -214,12 +223,16 @@ sample domain leaves reset               the ``hclk`` side commits the bank by i
                                          BUSY 1 and bank writes held until the copy
 sample domain reset during a commit      BUSY clears; the commit is dropped, and the
                                          automatic commit after release copies the bank
-``clk`` register read while, or pending  ERROR
-when, the sample domain is in reset
-fabric reset during a commit or read     BUSY clears; a commit whose request had
-                                         reached the ``clk`` side is still copied,
-                                         any other is dropped; bank and sample
-                                         path unchanged; commit again afterwards
+``clk`` register read while the sample   ERROR
+domain is in reset, or still pending
+when the reset is seen on ``hclk``, two
+``hclk`` edges after ``rst_n`` falls
+fabric reset during a commit or read     BUSY clears; a commit or read is dropped
+                                         unless its copy is made by the first
+                                         ``clk`` edge after ``hresetn`` falls (the
+                                         second in the final drop); bank and
+                                         sample path unchanged; commit again
+                                         afterwards
 access in the first ``hclk`` cycle        served normally: the slave is released by
 after ``hresetn`` is released            ``hresetn`` itself
 commit request and pass start in the     the copy is made at a pass start and applies
@@ -234,11 +247,13 @@ STATUS read and a lane miss or overrun   the event counts toward the next read
 in the same cycle
 SLIPCOUNT read and a slip or refusal     final drop: a read copied after that pass
 at the same pass start                   start includes it
-SLIPCOUNT read while, or pending when,   ERROR in the final drop, 0 with no wait state
-the sample domain is in reset            in the base
-fabric reset during a SLIPCOUNT read     final drop: the read is dropped. If its request
-                                         had reached the ``clk`` side, COUNT and LIMIT
-                                         are cleared and their values are lost.
+SLIPCOUNT read while the sample domain   ERROR in the final drop, 0 with no wait state
+is in reset, or still pending when the   in the base
+reset is seen on ``hclk``
+fabric reset during a SLIPCOUNT read     final drop: the read is dropped. If its copy is
+                                         made by the second ``clk`` edge after
+                                         ``hresetn`` falls, COUNT and LIMIT are cleared
+                                         and their values are lost.
 weight read and a slip in the same pass  final drop: the read returns the weight after
                                          the update and the move of that pass start
 commit that sets lane a's delay, or      final drop: the slip is not made or counted.

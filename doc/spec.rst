@@ -215,6 +215,15 @@ g (y - y_a) - y_a, the reference formed from the other lanes minus the lane's
 own output. Only its sign is kept, as the three-valued sgn (+1, 0, -1) of
 each part.
 
+Because only the sign is kept, scaling every weight by the same factor
+leaves every error unchanged, so no value of G holds the weights at a level.
+With L adapting lanes of equal signal and weights, E_a has the sign of
+(G (L - 1) - 1024) y_a, so the weights grow until they saturate when
+G (L - 1) exceeds 1024, by a margin that independent noise in each lane
+raises, and decay toward zero otherwise. G is therefore chosen above
+1024 / (L - 1) with that margin, so that the saturation limits set the
+weights' level and the output shift scales the combined sample.
+
 The signs of all twelve lanes for pass m enter a queue of three entries in
 pass order. After a sample-domain reset the queue holds three entries of
 zero signs. At the start of each pass the head entry is removed and used for
@@ -272,10 +281,11 @@ Configuration
 
 Software writes a shadow bank in the ``hclk`` domain and then commits it.
 The ``clk`` domain copies the whole bank at the next pass start, or at once
-when no frame has started for 4N cycles. A copy at the start of pass m
-applies from that edge on: pass m's filter, output and error use the new
-values, while pass m's read and write, made earlier, and the update committed
-at that edge use the old ones. A copy while idle applies to every later
+when no frame has started for 4N cycles, counted from edge 0 of the last
+frame, so the copy lands at edge 4N + 2 or later. A copy at the start of
+pass m applies from that edge on: pass m's filter, output and error use the
+new values, while pass m's read and write, made earlier, and the update
+committed at that edge use the old ones. A copy while idle applies to every later
 frame. A new integer delay therefore moves the read from the next pass on.
 
 Pipeline
@@ -351,9 +361,9 @@ slave directly. Its assertion is asynchronous, and its release must be
 synchronous to ``hclk``, as AHB-Lite requires of the fabric; it is timed as an
 ``hclk`` input with recovery and removal checks. A two-stage synchronizer
 carries each domain's reset state to the other. ``hresetn`` must stay low for
-at least 8 ``hclk`` cycles and ``rst_n`` for at least 4 ``clk`` cycles. In
-``test_mode`` the sample-domain reset synchronizer is bypassed, so the tester
-drives both resets.
+at least 8 ``hclk`` cycles and ``rst_n`` for at least 4 ``clk`` cycles.
+``hclk`` must run while ``rst_n`` is low. In ``test_mode`` the sample-domain
+reset synchronizer is bypassed, so the tester drives both resets.
 
 Sample-domain reset alone
   The datapath, weights, sign queue, LFSR, status, write pointer and the
@@ -363,29 +373,32 @@ Sample-domain reset alone
   kept and stays writable. On the ``hclk`` side, commit busy and the
   handshake are cleared while the sample domain is in reset; a commit
   written then completes at once without a request; a read of a ``clk``
-  register, or one pending when the reset arrives, ends with an ERROR
-  response. When the ``hclk`` side sees the release, it commits the bank by
-  itself, with busy set and bank writes held until the acknowledge. The
-  ``clk`` side ignores requests for ten cycles after its release, because a
-  toggle that the ``hclk`` side cleared when it saw the reset can still be
-  leaving the synchronizer then.
+  register, or one still pending when the reset is seen on ``hclk``, two
+  ``hclk`` edges after ``rst_n`` falls, ends with an ERROR response. When
+  the ``hclk`` side sees the release, it commits the bank by itself, with
+  busy set and bank writes held until the acknowledge. The ``clk`` side
+  ignores requests for ten cycles after its release, because a toggle that
+  the ``hclk`` side cleared when it saw the reset can still be leaving the
+  synchronizer then.
 
 Fabric reset alone
   The AHB-Lite slave and the handshake registers of both sides are cleared.
   The shadow bank, the copied configuration and the whole sample path keep
   running as they were. A commit or read in flight is dropped unless its
-  request has already reached the ``clk`` side, in which case the copy is
-  made as usual; software commits again after the reset. On the ``clk`` side
-  the request toggles pass two stages more than the fabric reset state. From
-  the cycle the reset state is seen until four cycles after it ends, the
-  ``clk`` side's copies of the request toggles are held at 0, where the reset
-  leaves the ``hclk`` side's toggles, so the toggle cleared by the reset is
-  never taken for a request, and a request made just after the reset waits
-  rather than being absorbed.
+  copy is made by the first ``clk`` edge after ``hresetn`` falls (the second
+  in the final drop). Software commits again after the reset. On the
+  ``clk`` side the request toggles pass two stages more than the fabric
+  reset state. From the cycle the reset state is seen until four cycles
+  after it ends, the ``clk`` side's copies of the request toggles are held
+  at 0, where the reset leaves the ``hclk`` side's toggles, so the toggle
+  cleared by the reset is never taken for a request, and a request made just
+  after the reset waits rather than being absorbed.
 
 Both in reset
   The shadow bank is cleared only while both domains are in reset, as at
-  power-up, and only while ``hclk`` runs.
+  power-up, and only while ``hclk`` runs. An overlap of both resets of at
+  least 8 ``hclk`` cycles with ``hclk`` running clears the bank. A shorter
+  one may clear it or not.
 
 Crossings
 ---------
@@ -402,6 +415,11 @@ read hold register               ``clk`` to ``hclk``     qualified by acknowledg
 fabric reset state               ``hclk`` to ``clk``     reset synchronizer
 sample reset state               ``clk`` to ``hclk``     synchronizer
 ================================ ======================= ====================
+
+The assertion of the fabric reset state is asynchronous to ``clk``, and one
+register samples it; the request window, and in the final drop the lanes'
+slip withdrawal, are decoded or loaded from that register alone, so they
+agree on every ``clk`` edge.
 
 The bank is only ever copied through the handshake, and bank writes are held
 while a commit is busy, so the copied word is stable. The acknowledges wait two
@@ -516,8 +534,9 @@ outer tap and its weights move by one tap the other way at the same pass
 start. The lane's response is kept, and its largest weight returns to the
 middle of the filter. The base reserves the registers (SLIP_EN and the slip
 counts read 0). Slip is off after reset, and while no lane slips the final
-drop behaves exactly as the base. SLIP_EN, SLIPMASK and SLIPCOUNT are given
-in the interface description.
+drop behaves exactly as the base, apart from the last copy edge at a
+fabric reset (section Clocks and resets). SLIP_EN, SLIPMASK and SLIPCOUNT
+are given in the interface description.
 
 Constants
 ~~~~~~~~~
@@ -692,7 +711,9 @@ Steering in the RTL
 The final drop's RTL takes the steered form, moving each update unit's slot
 select by one slot for the pass start of the slip. An idle copy that cancels
 the slip on the edge before frame m + 3 starts withdraws the steering of the
-first form phase, whose operands are formed in that cycle.
+first form phase, whose operands are formed in that cycle. The withdrawal
+and the copy are planned from the same registered request window, so a
+fabric reset at the copy edge drops both or neither.
 
 Events around a slip
 ~~~~~~~~~~~~~~~~~~~~

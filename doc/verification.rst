@@ -294,7 +294,7 @@ frame-start registers (446 lines and 265 branches). It runs in CI.
 Own checks
 ----------
 
-Two short checks cover what the sign-off command does not.
+Three short checks cover what the sign-off command does not.
 
 ``make four-state`` simulates the RTL in Icarus with X on every input until
 both resets are asserted. After release it keeps the AHB-Lite port idle for
@@ -305,6 +305,24 @@ known at every ``clk`` edge from the end of the reset synchronizer, and
 after ``hresetn`` rises. ``make four-state-fails`` removes the reset of the
 ``ahb_hreadyout`` register in a copy and must see the check fail. Both run in
 CI. A reset of one domain alone and ``test_mode`` high are not covered here.
+
+``make fabric-skew`` runs on the final drop's RTL in Icarus. The
+assertion of ``hresetn`` is asynchronous to ``clk``, so registers that take
+it through logic can see it on different edges, which a zero-delay
+simulation never shows. Two copies of the final drop get the same
+stimulus, except that ``hresetn`` falls 1 ns before a ``clk`` edge in the
+first and 1 ns after it in the second; just after that edge one branch of
+the first copy takes the second copy's values, as if the reset had reached
+it one edge later: the twelve lanes' slip-withdrawal registers in one run,
+the request window register in the other. Twelve commits, each cancelling
+in every lane, meet a fabric reset 0 to 11 edges after the COMMIT write, so
+that the resets fall before, on and after the edge that registers the
+copy's plan. In every ``clk`` cycle each lane's withdrawal must equal the
+copy at the end of the cycle, and the run fails if no reset fell on a plan
+edge. The bench reaches inside the design, so it is not one of sign-off's
+bench runs. ``make fabric-skew-fails`` puts the fabric reset state back
+into the window's next state in a copy and must see both runs fail. Both
+run in CI.
 
 ``make scan-shift`` simulates shift mode on a gate-level netlist
 (``6_final.v`` by default) in Icarus with the kit's cell models. Both clocks

@@ -145,3 +145,5 @@ s5_slip,2026-12-23,760405b,route,-0.341,-3.613,-0.027,0.032,,0,89653,54.8,0 viol
 s5_slip,2026-12-23,760405b,eco,-0.028,-0.059,0.232,0.112,,,91248,54.8,"round 1 +0.201 ns at repair and -0.280 ns routed; round 2 +0.084 ns and -0.028 ns routed, kept"
 s5_slip,2026-12-23,760405b,fix,0.057,0.000,0.228,0.106,,,91248,54.8,"one round, 2 cells resized, -0.028 ns to +0.057 ns, kept"
 s5_slip,2026-12-24,760405b,signoff,0.057,0.000,0.229,0.103,,0,93837,54.8,"SIGNOFF PASS echinacea_slip (30 passed); scan-shift, four-state, pin order and floorplan check with the 56 % cap pass; power 154.6 mW"
+m2,,75604c0,signoff,-0.093,,,,,,,,"make signoff of a clean clone on a second machine, REVISION_THREADS 7 (figures as recorded with the release check): SIGNOFF FAIL echinacea (27 passed; failed slack, electrical, record); placed -0.092, route -0.174, ECO round 1 -0.518 (routed database kept), fix round 1 -0.000 kept, shift stage three delay cells and a new route, sign-off -0.093 ns on 1 endpoint; 5 A_BM pins over slew, worst 0.695 ns"
+m2_slip,,75604c0,signoff,-0.046,,,,,,,,"same run: SIGNOFF FAIL echinacea_slip (29 passed; failed slack, electrical); placed -0.035, route -0.085, ECO round 1 -0.125 (routed database kept), fix round 1 -0.063 kept, sign-off -0.046 ns on 4 endpoints; 5 A_BM pins over slew, worst 0.653 ns"

@@ -21,15 +21,15 @@ ImageMagick's `convert`.
 | version | commit | run | `echinacea` | `echinacea_slip` |
 |---|---|---|---|---|
 | 1.0 | 52834ec | d1 (`make signoff` of both revisions at 6a2d9a7), with d1f and d1s2 | not signed off: SIGNOFF FAIL, slack open (-0.066 ns on 3 endpoints in d1f) and record; floorplan check fails on one capture register in d1 | not signed off: SIGNOFF FAIL in d1s2, setup open (-0.591 ns on 52 endpoints) and SRAM-pin slew; own checks pass |
-| 1.1 | 760405b (design and flow; its records follow in the commit that adds this row) | s5 (`make signoff` of both revisions at 760405b, `--record`) | signed off: SIGNOFF PASS (29 passed); `--release`: `SIGNOFF PASS echinacea: 30 passed; not applicable: frozen, rebuilt, levels, faults` | signed off: SIGNOFF PASS (30 passed); `--release`: `SIGNOFF PASS echinacea_slip: 31 passed; not applicable: rebuilt, levels, faults` |
+| 1.1 | 760405b (design and flow; records in 75604c0) | s5, not one clean `make signoff` (started from 9b424b6, `flow/rounds.tcl` of 760405b put in during the run); `make signoff` of a clean clone of 75604c0 on a second machine | not signed off: that clean run gave SIGNOFF FAIL, setup -0.093 ns on 1 endpoint, `A_BM` pin slew 0.695 ns against 0.595 ns, record (s5 passed with +0.078 ns) | not signed off: that clean run gave SIGNOFF FAIL, setup -0.046 ns on 4 endpoints, `A_BM` pin slew 0.653 ns (s5 passed with +0.057 ns) |
 
 Release 1.0 was the state of both revisions as delivered for integration:
 views, pin order and integration notes; neither revision was signed off
-then, and `signoff run --release` was not run. Release 1.1 is the first in
-which both revisions are signed off, by one `make signoff` from empty
-folders (run s5). `signoff run --release` was run on each configuration on
-the build folders of s5 and its recorded figures; its last lines are in the
-table. Items that stay open are listed under State.
+then, and `signoff run --release` was not run. Release 1.1 is not signed
+off: the design is signed off only by one `make signoff` from empty build
+folders at one commit that gives SIGNOFF PASS for both revisions, and the
+only such run of its design failed on both (table). Items that stay open
+are listed under State.
 
 ## Targets and measured results
 
@@ -37,15 +37,18 @@ The RTL froze at commit 5c2590b and changed after freeze at 8b6e017 (the
 registered frame start), e1db624 (the register port's read copy of the
 DELAY registers) and 02a5bb7 (the frame-step copies beside the weight
 banks), all in the frozen outline (`doc/spec.rst`, section RTL freeze).
-Every figure below comes from run s5: one `make signoff
-REVISION_THREADS=7 SIGNOFF_ARGS=--record` from empty build folders at
-760405b, both revisions side by side at seven threads each, synthesis to
-GDS by make, then the whole `signoff run` (signoff 1.6d) and the own
-scripts on each revision, with `runs/signoff.csv` recorded from it (run
-record `runs/best_round.rst`). Figures marked placed or stage come from the
-stage reports of s5, the others from its sign-off. The base is signed off:
-`SIGNOFF PASS echinacea: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`. Runs are listed in `runs/runs.csv`.
+The figures below come from run s5 at 760405b (`make signoff
+REVISION_THREADS=7 SIGNOFF_ARGS=--record`, both revisions side by side at
+seven threads each, with `runs/signoff.csv` recorded from it; run record
+`runs/best_round.rst`), which was not one clean `make signoff`: it was
+started from the tree of 9b424b6 and `flow/rounds.tcl` of 760405b was put
+in before the ECO stages. Figures marked placed or stage come from the
+stage reports of s5, the others from its sign-off. The design is not
+signed off: `make signoff` of a clean clone of 75604c0 (the same design
+and flow) on a second machine gave `SIGNOFF FAIL echinacea` (setup -0.093
+ns on 1 endpoint, five `A_BM` pins over the slew limit, record) and
+`SIGNOFF FAIL echinacea_slip` (setup -0.046 ns on 4 endpoints, five `A_BM`
+pins over). Runs are listed in `runs/runs.csv`.
 
 | target | specification | measured (base, s5) | source |
 |---|---|---|---|
@@ -61,10 +64,10 @@ levels, faults, record`. Runs are listed in `runs/runs.csv`.
 | outline | 1.6:1, die 3,388,600 to 3,388,700 um2 | die 2328.48 x 1455.30 um (3,388,637 um2), core 2308.32 x 1432.62 um (1.600:1) | s5, `check_floorplan` and sign-off |
 | utilization, own figure | 51% | 51.66 %, a listed miss of the check (changes after freeze) | s5, `check_floorplan` |
 | cells as placed | about 31,000 | 75,619 at placement, 84,521 in the sign-off's count after the tree, ECO and shift-mode stages (corrected in the specification) | s5 |
-| setup, routed, func slow | 0 | `clk` +0.078 ns, `hclk` +0.272 ns; met at every corner in both modes | s5 sign-off |
+| setup, routed, func slow | 0 | `clk` +0.078 ns, `hclk` +0.272 ns; met at every corner in both modes. Clean run of 75604c0 on a second machine: -0.093 ns on 1 endpoint, unmet | s5 sign-off; second machine |
 | hold, removal, recovery | 0 | met in both modes at every corner (hold +0.091 ns at fast; removal +0.908 ns, recovery +1.667 ns at slow) | s5 sign-off |
 | clock slew, port skew | 150 ps at typical; 0.5 ns, 1.2 ns in shift | met (123.3 ps; port skew 0.180 ns in func, 0.221 ns in shift) | s5 sign-off |
-| slew and capacitance | Liberty's limits | met, SRAM pins included (worst `A_DIN` 0.556 ns against 0.595 ns, worst `A_DOUT` 22.0 fF against 64 fF) | s5 sign-off |
+| slew and capacitance | Liberty's limits | met in s5, SRAM pins included (worst `A_DIN` 0.556 ns against 0.595 ns, worst `A_DOUT` 22.0 fF against 64 fF). Clean run of 75604c0 on a second machine: five `A_BM` pins over, worst 0.695 ns, unmet | s5 sign-off; second machine |
 | static IR drop | 3% per rail | 0.11 % on the worse rail (VSS) | s5 sign-off |
 | power at the workload | none set | 147.0 mW at typical | s5 sign-off |
 | LVS, equivalence, RTL to netlist | clean | clean (SRAMs as black boxes; `scan_out` not compared, scan_en = 0; 365 of 31,249 RTL compare points rest on 20,000 random cycles) | s5 sign-off |
@@ -80,27 +83,24 @@ base, are in `doc/final_drop.rst`.
 
 ## State
 
-Both revisions are signed off at 760405b by one `make signoff` from empty
-build folders (run s5, `runs/best_round.rst`): `SIGNOFF PASS echinacea`
-and `SIGNOFF PASS echinacea_slip`, the own scripts passing on both, and
-`runs/signoff.csv` recorded from that run. `signoff/pending` is empty.
-The commits after 760405b change records and documents only.
+Neither revision is signed off. Run s5 passed both at 760405b, but it was
+not one clean `make signoff`, and `make signoff` of a clean clone of
+75604c0 on a second machine failed both (setup -0.093 ns and -0.046 ns,
+`A_BM` pin slew 0.695 ns and 0.653 ns against 0.595 ns). Each failing check
+stands in `signoff/pending` with its figure. The final drop's RTL changed
+at 01b94f1 (the request window's next state no longer takes the
+asynchronous fabric reset state), so no sign-off run is of the current
+final drop until `make signoff` at that commit or later has ended.
 
 Closed in this revision:
 
-- Setup of the base after routing. The frame-step copies of 02a5bb7 took
-  the frame-step class out of the form stage; the remaining misses after
-  detailed routing (s5 base -0.382 ns on 3 endpoints, final drop -0.341 ns
-  on 31) were repaired by the ECO stage and, in the final drop, by one round
-  of the fix stage.
-- The ECO and fix stages hand on their best round, not their last
-  (9b424b6, 760405b). In s3 the old rule handed on -1.398 ns where the
-  first round had -0.206 ns.
-- The final drop's sign-off, with the registered slip withdrawal of
-  739e0e4 (+0.057 ns setup, 54.8 % utilization by the project's figure
-  against its 56 % cap).
-- The hand-off views of both revisions (`make views`, `VIEWS PASS` on
-  each) and release 1.1.
+- The final drop's request window and the lanes' slip-withdrawal registers
+  take the fabric reset's assertion from one register, so a copy and the
+  withdrawal agree on every edge (`make fabric-skew`, which fails on the
+  RTL before 01b94f1 and on a damaged copy).
+- R28 of the design review: the structure drops a request that waits on
+  the `clk` side at a fabric reset; the integration notes' restriction is
+  removed.
 
 Open:
 
@@ -111,16 +111,17 @@ Open:
   repaired nets. Routing only the changed nets among the kept wires failed
   (run record of the ECO stage). The branch of the best-round rule that ends
   the stage on a worse round did not run in s5.
-- Placement differs between machines at the same commit and thread count
-  (s2, s3 and s5 placed the base at -0.112, -0.104 and -0.098 ns), so a
-  margin that one machine shows can be missing on the next. The sign-off
-  of s5 holds 0.078 ns (base) and 0.057 ns (final drop) of setup margin at
-  the slow corner.
+- Placement and routing differ between machines at the same commit and
+  thread count, by 0.1 to 0.35 ns a stage: s5 signed off with 0.078 ns
+  (base) and 0.057 ns (final drop) of setup margin, and the clean run of
+  75604c0 on a second machine ended at -0.093 ns and -0.046 ns. There the
+  shift-mode stage put three delay cells in and routed the base again
+  without timing `func` afterwards (from -0.000 ns to -0.093 ns), and the
+  `A_BM` bit-mask nets, each one net to 16 pins of a macro, went over the
+  slew limit after the last route.
 - Utilization of the base by the project's figure is 51.66 % against the
   target of 51 +-0.5 %, a listed miss of the floorplan check, from the two
   changes after freeze.
-- R28 of the design review: a fabric reset during a pending commit can let a
-  bank write reach that commit. Not fixed.
 - A final-drop mutant survives (`lane[10].tapline.hold` stuck at 0), and a
   base mutant (`sched.idle_reg` stuck at 1), both listed in
   `doc/verification.rst`.
@@ -158,7 +159,11 @@ The test command is `.ci/run`, which runs `make ci`:
 - `signoff run signoff/echinacea.toml --early` on the placed database
 - the final drop's checks: `make slip-src` applies `eco/slip` to a copy in
   `build/slip/src`, then `signoff run signoff/echinacea_slip.toml --only
-  lock,design,bench,mutants` on it, and `--early` on its synthesized netlist
+  lock,design,bench,mutants` on it, `make fabric-skew` and
+  `make fabric-skew-fails` (a fabric reset at a commit's copy point, with
+  the reset reaching the request window and the lanes' withdrawal
+  registers on different `clk` edges, in `tb/fabric_skew_tb.sv`), and
+  `--early` on its synthesized netlist
 - `scripts/check_floorplan.tcl` on the placed database and the flow settings
   (outline, utilization by the project's own figure, keep-outs, pin sides,
   SRAM orientation, scan chains, routing layers, and a grid via on every
@@ -183,7 +188,7 @@ the base in `OUT` (`build/echinacea`) and the final drop in `OUT`_slip,
 whose RTL, model and testbench are the base's with `eco/slip` applied. It
 then runs the whole `signoff run` on each configuration and the own checks
 on each (`scan-shift` on the final netlist, `four-state` on the revision's
-RTL, `check_floorplan.tcl` on the placed database, with the final drop's
+RTL, `fabric-skew` on the final drop, `check_floorplan.tcl` on the placed database, with the final drop's
 56 % cap, and `check-pin-order` on the routed database). The verdicts of
 each revision go to `logs/verdict.log` in its folder. Both revisions to
 sign-off took four hours in run s5 (22:01 to 01:58 on this machine). `SIGNOFF_ARGS` passes extra arguments to each sign-off run, such as
