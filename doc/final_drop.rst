@@ -7,7 +7,9 @@ newest figures, both revisions from the same run. Both passed sign-off in
 it, but s5 was not one clean ``make signoff``, and ``make signoff`` of a
 clean clone of 75604c0 on a second machine failed both (setup -0.093 ns
 and -0.046 ns, ``A_BM`` pin slew), so neither is signed off. The final
-drop's RTL changed at 01b94f1, after this run. Figures are at the slow corner in ``func`` unless a row says
+drop's RTL changed at 01b94f1, after this run; ``make signoff`` at that
+commit (run r6) had not ended its final drop when this was written.
+Figures are at the slow corner in ``func`` unless a row says
 otherwise; placed figures come from the placement stage's report, the
 others from each revision's sign-off.
 

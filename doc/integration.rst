@@ -386,7 +386,10 @@ named above where they were read again, passed both but was not one clean
 ``make signoff``; ``make signoff`` of a clean clone of 75604c0 on a second
 machine failed both (setup -0.093 ns and -0.046 ns, ``A_BM`` pin slew 0.695
 ns and 0.653 ns against 0.595 ns). The final drop's RTL changed at 01b94f1
-(the request window at a fabric reset). The figures above that name ``c1`` were
+(the request window at a fabric reset). ``make signoff`` at 01b94f1 (run
+r6) failed the base on SRAM pin slew alone among the checks read (31 pins
+over at slow, worst ``A_BM`` 0.815 ns; setup +0.068 ns); its final drop had
+not ended when this was written. The figures above that name ``c1`` were
 not measured again on later runs, which are in the run table.
 
 The following are not characterized:

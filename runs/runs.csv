@@ -147,3 +147,16 @@ s5_slip,2026-12-23,760405b,fix,0.057,0.000,0.228,0.106,,,91248,54.8,"one round, 
 s5_slip,2026-12-24,760405b,signoff,0.057,0.000,0.229,0.103,,0,93837,54.8,"SIGNOFF PASS echinacea_slip (30 passed); scan-shift, four-state, pin order and floorplan check with the 56 % cap pass; power 154.6 mW"
 m2,,75604c0,signoff,-0.093,,,,,,,,"make signoff of a clean clone on a second machine, REVISION_THREADS 7 (figures as recorded with the release check): SIGNOFF FAIL echinacea (27 passed; failed slack, electrical, record); placed -0.092, route -0.174, ECO round 1 -0.518 (routed database kept), fix round 1 -0.000 kept, shift stage three delay cells and a new route, sign-off -0.093 ns on 1 endpoint; 5 A_BM pins over slew, worst 0.695 ns"
 m2_slip,,75604c0,signoff,-0.046,,,,,,,,"same run: SIGNOFF FAIL echinacea_slip (29 passed; failed slack, electrical); placed -0.035, route -0.085, ECO round 1 -0.125 (routed database kept), fix round 1 -0.063 kept, sign-off -0.046 ns on 4 endpoints; 5 A_BM pins over slew, worst 0.653 ns"
+r6,2026-12-24,01b94f1,place,-0.107,-1.717,0.000,,,,76084,51.7,"make signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record from empty build folders; weight write +0.559 ns, bank density 0.395 against 0.458"
+r6,2026-12-24,01b94f1,cts,-0.013,-0.028,0.015,0.049,,,80366,51.7,
+r6,2026-12-24,01b94f1,groute,-0.371,-4.230,0.035,0.043,0,,80749,51.7,
+r6,2026-12-24,01b94f1,route,0.033,0.000,0.350,0.020,,0,80749,51.7,0 violations and 0 antenna violations
+r6,2026-12-24,01b94f1,eco,0.033,0.000,0.350,0.020,,,80749,51.7,"0 rounds: timing met, so no round ran and no slew repair was made after the route"
+r6,2026-12-24,01b94f1,fix,0.033,0.000,0.350,0.020,,,80749,51.7,0 rounds
+r6,2026-12-24,01b94f1,shift,,,,,,,,51.7,"29 shift-mode endpoints within 0.05 ns, a delay cell ahead of each and the block routed again along its guides; 0 within 0 ns after; func not timed by the stage"
+r6,2026-12-24,01b94f1,signoff,0.068,0.000,,0.032,,0,,51.7,"SIGNOFF FAIL: electrical (31 SRAM pins over 0.595 ns at slow in both modes, worst lane[7].ring.ram.macro/A_BM[0] 0.815 ns; 5 over 0.476 ns at typical); slack passes"
+r6_slip,2026-12-24,01b94f1,place,-0.143,-1.579,-0.020,,,,84265,54.9,weight write +0.558 ns; bank density 0.423 against 0.498
+r6_slip,2026-12-24,01b94f1,cts,-0.053,-0.053,0.036,0.050,,,88778,54.9,
+r6_slip,2026-12-24,01b94f1,groute,-0.265,-2.661,0.016,0.050,0,,89249,54.9,
+r6_slip,2026-12-24,01b94f1,route,-0.346,-1.980,-0.012,0.039,,0,89249,54.9,
+r6_slip,2026-12-24,01b94f1,eco,-0.330,,,0.099,,,,54.9,"round 1 -0.330 ns routed (best so far); round 2 running when these records were written"

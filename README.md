@@ -64,10 +64,10 @@ pins over). Runs are listed in `runs/runs.csv`.
 | outline | 1.6:1, die 3,388,600 to 3,388,700 um2 | die 2328.48 x 1455.30 um (3,388,637 um2), core 2308.32 x 1432.62 um (1.600:1) | s5, `check_floorplan` and sign-off |
 | utilization, own figure | 51% | 51.66 %, a listed miss of the check (changes after freeze) | s5, `check_floorplan` |
 | cells as placed | about 31,000 | 75,619 at placement, 84,521 in the sign-off's count after the tree, ECO and shift-mode stages (corrected in the specification) | s5 |
-| setup, routed, func slow | 0 | `clk` +0.078 ns, `hclk` +0.272 ns; met at every corner in both modes. Clean run of 75604c0 on a second machine: -0.093 ns on 1 endpoint, unmet | s5 sign-off; second machine |
+| setup, routed, func slow | 0 | `clk` +0.078 ns, `hclk` +0.272 ns; met at every corner in both modes. Clean run of 75604c0 on a second machine: -0.093 ns on 1 endpoint, unmet. Run r6 at 01b94f1: +0.068 ns | s5 sign-off; second machine; r6 sign-off |
 | hold, removal, recovery | 0 | met in both modes at every corner (hold +0.091 ns at fast; removal +0.908 ns, recovery +1.667 ns at slow) | s5 sign-off |
 | clock slew, port skew | 150 ps at typical; 0.5 ns, 1.2 ns in shift | met (123.3 ps; port skew 0.180 ns in func, 0.221 ns in shift) | s5 sign-off |
-| slew and capacitance | Liberty's limits | met in s5, SRAM pins included (worst `A_DIN` 0.556 ns against 0.595 ns, worst `A_DOUT` 22.0 fF against 64 fF). Clean run of 75604c0 on a second machine: five `A_BM` pins over, worst 0.695 ns, unmet | s5 sign-off; second machine |
+| slew and capacitance | Liberty's limits | met in s5, SRAM pins included (worst `A_DIN` 0.556 ns against 0.595 ns, worst `A_DOUT` 22.0 fF against 64 fF). Clean run of 75604c0 on a second machine: five `A_BM` pins over, worst 0.695 ns, unmet. Run r6 at 01b94f1: 31 SRAM pins over at slow, worst `A_BM` 0.815 ns, unmet | s5 sign-off; second machine; r6 sign-off |
 | static IR drop | 3% per rail | 0.11 % on the worse rail (VSS) | s5 sign-off |
 | power at the workload | none set | 147.0 mW at typical | s5 sign-off |
 | LVS, equivalence, RTL to netlist | clean | clean (SRAMs as black boxes; `scan_out` not compared, scan_en = 0; 365 of 31,249 RTL compare points rest on 20,000 random cycles) | s5 sign-off |
@@ -86,11 +86,18 @@ base, are in `doc/final_drop.rst`.
 Neither revision is signed off. Run s5 passed both at 760405b, but it was
 not one clean `make signoff`, and `make signoff` of a clean clone of
 75604c0 on a second machine failed both (setup -0.093 ns and -0.046 ns,
-`A_BM` pin slew 0.695 ns and 0.653 ns against 0.595 ns). Each failing check
-stands in `signoff/pending` with its figure. The final drop's RTL changed
-at 01b94f1 (the request window's next state no longer takes the
-asynchronous fabric reset state), so no sign-off run is of the current
-final drop until `make signoff` at that commit or later has ended.
+`A_BM` pin slew 0.695 ns and 0.653 ns against 0.595 ns). Run r6, `make
+signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record` from empty build folders
+at 01b94f1 (the current RTL and flow), gave `SIGNOFF FAIL echinacea` on
+electrical alone among the checks read at this writing: setup +0.068 ns,
+but 31 SRAM pins over the slew limit at slow (worst `A_BM[0]` of lane 7,
+0.815 ns against 0.595 ns). Its final drop had not ended when this was
+written (ECO round 1 at -0.330 ns). Each failing check stands in
+`signoff/pending` with its figure. The cause is in the run record
+`runs/bit_mask_slew.rst`: the bit-mask nets of different lanes are one net
+after synthesis, split by placement's repair into groups that cross SRAM
+rows on one `sg13g2_buf_1`, and with timing met after routing no ECO round
+ran, so nothing repaired them on the routed wires.
 
 Closed in this revision:
 
@@ -117,8 +124,12 @@ Open:
   75604c0 on a second machine ended at -0.093 ns and -0.046 ns. There the
   shift-mode stage put three delay cells in and routed the base again
   without timing `func` afterwards (from -0.000 ns to -0.093 ns), and the
-  `A_BM` bit-mask nets, each one net to 16 pins of a macro, went over the
-  slew limit after the last route.
+  `A_BM` bit-mask nets went over the slew limit after the last route.
+- SRAM pin slew is repaired only at placement and inside ECO rounds, which
+  run only when timing fails after routing (run r6: 31 pins over the limit
+  in the base, `runs/bit_mask_slew.rst`).
+- The shift-mode stage routes the block again (29 delay cells in r6's base)
+  and does not time `func` afterwards.
 - Utilization of the base by the project's figure is 51.66 % against the
   target of 51 +-0.5 %, a listed miss of the floorplan check, from the two
   changes after freeze.
