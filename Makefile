@@ -38,17 +38,17 @@ FINISH_SETTINGS := $(COMMON_SETTINGS) IMAGE_WIDTH GDS_FILES GDS_ALLOW_EMPTY
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl $(LIB_SLOW)
 FLOORPLAN_INPUTS := $(OUT)/synth.v flow/libs.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
 	$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
-PLACE_INPUTS := $(OUT)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/scan.tcl flow/weight_banks.tcl flow/checks.tcl flow/ties.tcl flow/report.tcl $(SDC_FUNC) \
+PLACE_INPUTS := $(OUT)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/sram_drivers.tcl flow/scan.tcl flow/weight_banks.tcl flow/checks.tcl flow/ties.tcl flow/report.tcl $(SDC_FUNC) \
 	$(PLATFORM_DIR)/setRC.tcl
 
-CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/gate_placement.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/sram_drivers.tcl flow/gate_placement.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	flow/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_DIR)/setRC.tcl
-GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/layer_rc.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/sram_drivers.tcl flow/layer_rc.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl
 ROUTE_INPUTS := $(OUT)/5_1_groute.odb flow/libs.tcl flow/route.tcl flow/antenna_rounds.tcl
-ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/rounds.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+ECO_INPUTS := $(OUT)/5_2_route.odb flow/libs.tcl flow/eco.tcl flow/sram_drivers.tcl flow/rounds.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-FIX_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/eco_fix.tcl flow/rounds.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/timing_report.tcl \
+FIX_INPUTS := $(OUT)/6_eco.odb flow/libs.tcl flow/eco_fix.tcl flow/sram_drivers.tcl flow/rounds.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 SHIFT_INPUTS := $(OUT)/6_fix.odb flow/libs.tcl flow/eco_shift.tcl flow/layer_rc.tcl flow/extract.tcl flow/antenna_rounds.tcl \
 	$(SDC_SHIFT) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules

@@ -57,6 +57,7 @@ estimate_parasitics -placement
 
 # repair at both corners
 repair_design
+source flow/sram_drivers.tcl
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 source flow/rebuffer_chains.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

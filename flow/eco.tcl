@@ -61,6 +61,7 @@ while {$rounds < $::env(ECO_ROUNDS)} {
     # estimates do not see.
     set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
     repair_design -slew_margin 20 -cap_margin 20
+    source flow/sram_drivers.tcl
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     source flow/rebuffer_chains.tcl
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -52,6 +52,7 @@ while {$rounds < $::env(FIX_ROUNDS) && [setup_failing]} {
         read_spef -corner $corner $out/${spef_name}_$corner.spef
     }
     repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -sequence "sizeup,swap"
+    source flow/sram_drivers.tcl
     report_worst_slack -max -digits 3
 
     set locked {}

@@ -82,6 +82,7 @@ estimate_parasitics -global_routing
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 repair_design
 global_route -start_incremental
+source flow/sram_drivers.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing

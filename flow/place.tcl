@@ -237,6 +237,7 @@ unset_case_analysis [get_ports scan_en]
 # transition limit from here on, as in the later stages.
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 repair_design
+source flow/sram_drivers.tcl
 set_case_analysis 0 [get_ports scan_en]
 
 # The weight-write paths are repaired toward the margin that the

@@ -6,15 +6,10 @@ set -o pipefail
 
 out=$1
 shift
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
+source "$(dirname "$0")/compile_bench.sh"
 
-if ! iverilog -g2012 -DFUNCTIONAL -s fabric_skew_tb -o "$out/fabric_skew.vvp" \
-    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$@" tb/fabric_skew_tb.sv > "$out/compile.log" 2>&1; then
-    grep -v 'sorry:' "$out/compile.log" | tail -n 20
+if ! compile_bench fabric_skew_tb "$out/fabric_skew.vvp" "$out/compile.log" "$@" tb/fabric_skew_tb.sv; then
     echo "FABRIC SKEW FAIL the testbench does not compile"
     exit 1
 fi

@@ -3,16 +3,11 @@ set -o pipefail
 
 out=$1
 shift
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
+source "$(dirname "$0")/compile_bench.sh"
 
 # compile
-if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$out/four_state.vvp" \
-    "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$@" scripts/four_state_tb.v > "$out/compile.log" 2>&1; then
-    grep -v 'sorry:' "$out/compile.log" | tail -n 20
+if ! compile_bench four_state_tb "$out/four_state.vvp" "$out/compile.log" "$@" scripts/four_state_tb.v; then
     echo "FOUR STATE FAIL the testbench does not compile"
     exit 1
 fi
