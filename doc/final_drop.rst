@@ -8,7 +8,8 @@ it, but s5 was not one clean ``make signoff``, and ``make signoff`` of a
 clean clone of 75604c0 on a second machine failed both (setup -0.093 ns
 and -0.046 ns, ``A_BM`` pin slew), so neither is signed off. The final
 drop's RTL changed at 01b94f1, after this run; ``make signoff`` at that
-commit (run r6) had not ended its final drop when this was written.
+commit (run r6) and at aeeafa4 (run r7) did not reach the final drop's
+sign-off (r7: detailed route -0.165 ns on 15 endpoints).
 Figures are at the slow corner in ``func`` unless a row says
 otherwise; placed figures come from the placement stage's report, the
 others from each revision's sign-off.

@@ -388,8 +388,13 @@ machine failed both (setup -0.093 ns and -0.046 ns, ``A_BM`` pin slew 0.695
 ns and 0.653 ns against 0.595 ns). The final drop's RTL changed at 01b94f1
 (the request window at a fabric reset). ``make signoff`` at 01b94f1 (run
 r6) failed the base on SRAM pin slew alone among the checks read (31 pins
-over at slow, worst ``A_BM`` 0.815 ns; setup +0.068 ns); its final drop had
-not ended when this was written. The figures above that name ``c1`` were
+over at slow, worst ``A_BM`` 0.815 ns; setup +0.068 ns); its final drop did
+not reach sign-off. From aeeafa4 the flow sizes every weak buffer or
+inverter that drives an SRAM input to strength 4 after each repair;
+``make signoff`` at aeeafa4 (run r7) had no SRAM pin over the slew limit
+after detailed routing on the flow's extraction, but both revisions missed
+setup after the route (base -0.188 ns, final drop -0.165 ns) and the run
+reached sign-off in neither. The figures above that name ``c1`` were
 not measured again on later runs, which are in the run table.
 
 The following are not characterized:

@@ -160,3 +160,13 @@ r6_slip,2026-12-24,01b94f1,cts,-0.053,-0.053,0.036,0.050,,,88778,54.9,
 r6_slip,2026-12-24,01b94f1,groute,-0.265,-2.661,0.016,0.050,0,,89249,54.9,
 r6_slip,2026-12-24,01b94f1,route,-0.346,-1.980,-0.012,0.039,,0,89249,54.9,
 r6_slip,2026-12-24,01b94f1,eco,-0.330,,,0.099,,,,54.9,"round 1 -0.330 ns routed (best so far); round 2 running when these records were written"
+r7,2026-12-25,aeeafa4,place,-0.163,-1.963,0.016,,,,76201,51.7,"make signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record from empty build folders, started 01:22; weight write +0.586 ns, bank density 0.397 against 0.460; 471 SRAM input drivers sized to strength 4"
+r7,2026-12-25,aeeafa4,cts,-0.026,-0.051,0.005,0.043,,,80461,51.7,
+r7,2026-12-25,aeeafa4,groute,-0.353,-12.395,0.038,0.038,0,,80776,51.7,99 SRAM input drivers sized to strength 4 after the stage's repair
+r7,2026-12-25,aeeafa4,route,-0.188,-0.487,0.139,0.024,,0,80776,51.7,"5 endpoints, lane[8] frame start into the form stage; 0 antenna violations; 0 SRAM input pins over 0.595 ns at slow on the flow's extraction"
+r7,2026-12-25,aeeafa4,eco,-0.188,-0.487,0.139,0.024,,,80776,51.7,"round 1: +0.152 ns at the repair, -0.249 ns routed, worse, so the routed database was kept"
+r7_slip,2026-12-25,aeeafa4,place,-0.107,-1.653,0.037,,,,84842,54.9,weight write +0.552 ns; bank density 0.429 against 0.501; 475 SRAM input drivers sized to strength 4
+r7_slip,2026-12-25,aeeafa4,cts,-0.004,-0.005,0.008,0.049,,,89589,54.9,
+r7_slip,2026-12-25,aeeafa4,groute,-0.234,-5.504,0.012,0.050,0,,90001,54.9,101 SRAM input drivers sized to strength 4 after the stage's repair
+r7_slip,2026-12-25,aeeafa4,route,-0.165,-0.815,0.009,0.023,,0,90001,54.9,"15 endpoints; 0 SRAM input pins over 0.595 ns at slow on the flow's extraction"
+r7_slip,2026-12-25,aeeafa4,eco,-0.165,-0.815,0.009,0.023,,,90001,54.9,"round 1: +0.164 ns at the repair, -0.194 ns routed, worse, so the routed database was kept; the run of this revision was stopped in the fix stage at 05:27 to free its cores"

@@ -64,10 +64,10 @@ pins over). Runs are listed in `runs/runs.csv`.
 | outline | 1.6:1, die 3,388,600 to 3,388,700 um2 | die 2328.48 x 1455.30 um (3,388,637 um2), core 2308.32 x 1432.62 um (1.600:1) | s5, `check_floorplan` and sign-off |
 | utilization, own figure | 51% | 51.66 %, a listed miss of the check (changes after freeze) | s5, `check_floorplan` |
 | cells as placed | about 31,000 | 75,619 at placement, 84,521 in the sign-off's count after the tree, ECO and shift-mode stages (corrected in the specification) | s5 |
-| setup, routed, func slow | 0 | `clk` +0.078 ns, `hclk` +0.272 ns; met at every corner in both modes. Clean run of 75604c0 on a second machine: -0.093 ns on 1 endpoint, unmet. Run r6 at 01b94f1: +0.068 ns | s5 sign-off; second machine; r6 sign-off |
+| setup, routed, func slow | 0 | `clk` +0.078 ns, `hclk` +0.272 ns; met at every corner in both modes. Clean run of 75604c0 on a second machine: -0.093 ns on 1 endpoint, unmet. Run r6 at 01b94f1: +0.068 ns. Run r7 at aeeafa4: -0.188 ns after detailed routing, no sign-off | s5 sign-off; second machine; r6 sign-off; r7 routed stage |
 | hold, removal, recovery | 0 | met in both modes at every corner (hold +0.091 ns at fast; removal +0.908 ns, recovery +1.667 ns at slow) | s5 sign-off |
 | clock slew, port skew | 150 ps at typical; 0.5 ns, 1.2 ns in shift | met (123.3 ps; port skew 0.180 ns in func, 0.221 ns in shift) | s5 sign-off |
-| slew and capacitance | Liberty's limits | met in s5, SRAM pins included (worst `A_DIN` 0.556 ns against 0.595 ns, worst `A_DOUT` 22.0 fF against 64 fF). Clean run of 75604c0 on a second machine: five `A_BM` pins over, worst 0.695 ns, unmet. Run r6 at 01b94f1: 31 SRAM pins over at slow, worst `A_BM` 0.815 ns, unmet | s5 sign-off; second machine; r6 sign-off |
+| slew and capacitance | Liberty's limits | met in s5, SRAM pins included (worst `A_DIN` 0.556 ns against 0.595 ns, worst `A_DOUT` 22.0 fF against 64 fF). Clean run of 75604c0 on a second machine: five `A_BM` pins over, worst 0.695 ns, unmet. Run r6 at 01b94f1: 31 SRAM pins over at slow, worst `A_BM` 0.815 ns, unmet. Run r7 at aeeafa4: no SRAM pin over after detailed routing in either revision, on the flow's extraction; no sign-off | s5 sign-off; second machine; r6 sign-off; r7 routed stage |
 | static IR drop | 3% per rail | 0.11 % on the worse rail (VSS) | s5 sign-off |
 | power at the workload | none set | 147.0 mW at typical | s5 sign-off |
 | LVS, equivalence, RTL to netlist | clean | clean (SRAMs as black boxes; `scan_out` not compared, scan_en = 0; 365 of 31,249 RTL compare points rest on 20,000 random cycles) | s5 sign-off |
@@ -88,16 +88,19 @@ not one clean `make signoff`, and `make signoff` of a clean clone of
 75604c0 on a second machine failed both (setup -0.093 ns and -0.046 ns,
 `A_BM` pin slew 0.695 ns and 0.653 ns against 0.595 ns). Run r6, `make
 signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record` from empty build folders
-at 01b94f1 (the current RTL and flow), gave `SIGNOFF FAIL echinacea` on
-electrical alone among the checks read at this writing: setup +0.068 ns,
-but 31 SRAM pins over the slew limit at slow (worst `A_BM[0]` of lane 7,
-0.815 ns against 0.595 ns). Its final drop had not ended when this was
-written (ECO round 1 at -0.330 ns). Each failing check stands in
-`signoff/pending` with its figure. The cause is in the run record
-`runs/bit_mask_slew.rst`: the bit-mask nets of different lanes are one net
-after synthesis, split by placement's repair into groups that cross SRAM
-rows on one `sg13g2_buf_1`, and with timing met after routing no ECO round
-ran, so nothing repaired them on the routed wires.
+at 01b94f1, gave `SIGNOFF FAIL echinacea` on electrical alone among the
+checks read: setup +0.068 ns, but 31 SRAM pins over the slew limit at slow
+(worst `A_BM[0]` of lane 7, 0.815 ns against 0.595 ns); its final drop did
+not reach sign-off. The weak drivers behind that failure are sized to
+strength 4 after every repair from aeeafa4 on (`flow/sram_drivers.tcl`).
+Run r7, the same command at aeeafa4 (the current RTL and flow), had no
+SRAM pin over the limit after detailed routing in either revision on the
+flow's extraction, but reached sign-off in neither: both missed setup
+after the route (base -0.188 ns, final drop -0.165 ns), one ECO round in
+each was worse after its route, and the whole command takes longer than
+six hours (run record `runs/sram_drivers.rst`). Each failing check of the
+last clean sign-off of each revision stands in `signoff/pending` with its
+figure.
 
 Closed in this revision:
 
@@ -111,13 +114,15 @@ Closed in this revision:
 
 Open:
 
-- The ECO stage still routes the whole block after each repair, and each
-  route gave back about 0.5 ns of what the repair gained (s5: +0.211 ns at
-  the repair and -0.281 ns routed in the base's first round). It closed in
-  s5 because the second round held, not because the route keeps the
-  repaired nets. Routing only the changed nets among the kept wires failed
-  (run record of the ECO stage). The branch of the best-round rule that ends
-  the stage on a worse round did not run in s5.
+- The ECO stage still gives every net a new global route and routes the
+  whole block after each repair, and each route gave back about 0.35 to
+  0.5 ns of what the repair gained (s5: +0.211 ns at the repair and -0.281
+  ns routed in the base's first round; r7: +0.152 and -0.249 ns in the
+  base, +0.164 and -0.194 ns in the final drop, both worse than the routed
+  database, which each stage then kept). Routing only the changed nets
+  among the kept wires failed (run record of the ECO stage); a round that
+  keeps the guides of untouched nets is on trial (run record of the SRAM
+  input drivers).
 - Placement and routing differ between machines at the same commit and
   thread count, by 0.1 to 0.35 ns a stage: s5 signed off with 0.078 ns
   (base) and 0.057 ns (final drop) of setup margin, and the clean run of
@@ -125,9 +130,12 @@ Open:
   shift-mode stage put three delay cells in and routed the base again
   without timing `func` afterwards (from -0.000 ns to -0.093 ns), and the
   `A_BM` bit-mask nets went over the slew limit after the last route.
-- SRAM pin slew is repaired only at placement and inside ECO rounds, which
-  run only when timing fails after routing (run r6: 31 pins over the limit
-  in the base, `runs/bit_mask_slew.rst`).
+- SRAM pin slew after the route is met on the flow's extraction in r7,
+  but no sign-off has read it since the change (aeeafa4).
+- One `make signoff` of both revisions takes more than six hours when ECO
+  rounds run (r7: detailed routing ends about two hours in and each ECO
+  round takes about 1.5 hours), longer than the time in which a session
+  lands.
 - The shift-mode stage routes the block again (29 delay cells in r6's base)
   and does not time `func` afterwards.
 - Utilization of the base by the project's figure is 51.66 % against the
@@ -202,7 +210,9 @@ on each (`scan-shift` on the final netlist, `four-state` on the revision's
 RTL, `fabric-skew` on the final drop, `check_floorplan.tcl` on the placed database, with the final drop's
 56 % cap, and `check-pin-order` on the routed database). The verdicts of
 each revision go to `logs/verdict.log` in its folder. Both revisions to
-sign-off took four hours in run s5 (22:01 to 01:58 on this machine). `SIGNOFF_ARGS` passes extra arguments to each sign-off run, such as
+sign-off took four hours in run s5 (22:01 to 01:58 on this machine); in
+run r7, with an ECO round in each revision, the flow alone took more than
+four hours and sign-off was not reached in six. `SIGNOFF_ARGS` passes extra arguments to each sign-off run, such as
 `--record`.
 `make views` writes the hand-off views of both revisions into
 `build/views/REVISION/` (GDS, abstract LEF, Liberty at slow, typ and fast
