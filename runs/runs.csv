@@ -170,3 +170,4 @@ r7_slip,2026-12-25,aeeafa4,cts,-0.004,-0.005,0.008,0.049,,,89589,54.9,
 r7_slip,2026-12-25,aeeafa4,groute,-0.234,-5.504,0.012,0.050,0,,90001,54.9,101 SRAM input drivers sized to strength 4 after the stage's repair
 r7_slip,2026-12-25,aeeafa4,route,-0.165,-0.815,0.009,0.023,,0,90001,54.9,"15 endpoints; 0 SRAM input pins over 0.595 ns at slow on the flow's extraction"
 r7_slip,2026-12-25,aeeafa4,eco,-0.165,-0.815,0.009,0.023,,,90001,54.9,"round 1: +0.164 ns at the repair, -0.194 ns routed, worse, so the routed database was kept; the run of this revision was stopped in the fix stage at 05:27 to free its cores"
+r7,2026-12-25,aeeafa4,fix,-0.188,-0.487,0.139,0.024,,,80776,51.7,"round 1: 8 cells sized, +0.058 ns on the routed extraction, -0.247 ns routed along the kept guides, worse, so the ECO stage's database was kept; the shift-mode stage was running at landing"

@@ -76,16 +76,28 @@ Base fix stage
 --------------
 
 Round 1 sized 8 cells (4 moved) to +0.058 ns on the routed extraction and
-routed the block again along its guides.
+routed the block again along its guides: -0.247 ns routed, worse than the
+ECO stage's database (-0.188 ns), which the stage kept. The failing
+endpoints after the round are the same three (``lane[8]``'s frame start
+into ``way[0].formed_carry[7..9]``, now -0.247, -0.240 and -0.174 ns) and
+one more of the same bank. So on these paths the estimate of the sizing
+missed the route by 0.3 ns, against 0.063 ns in run d1f: the sizing's
+estimate after legalization and the new route of the whole block are as
+far apart as the ECO rounds' estimates and routes.
 
 Trial e2: the ECO round along the kept guides
 ---------------------------------------------
 
-On r7's routed base, in a separate folder, the ECO round was run with the
-global router's incremental mode open around the repair (``global_route
--start_incremental`` before it, ``-end_incremental`` after legalization),
-so that only nets that repair changed get new guides; every wire was then
-removed and the block routed again along the guides, as the fix stage
-does. A one-thread run of the repair part alone ran without GRT-0703 on
-this database (the error that stopped such a trial on older databases, run
-record of the ECO stage).
+On r7's routed base, copied to a folder of its own, the ECO round was run
+with the global router's incremental mode open around the repair
+(``global_route -start_incremental`` before it, ``-end_incremental`` after
+legalization), so that only nets that repair changed get new guides; every
+wire was then removed and the block routed again along the guides, as the
+fix stage does. The change to ``flow/eco.tcl`` is
+``runs/eco_kept_guides.patch`` (a trial, not in the flow; its comments
+were not brought up to date). It ran as ``openroad -threads 7
+flow/eco.tcl`` with the flow's settings, ``OUT`` at that folder and
+``ECO_ROUNDS`` 1, from 05:16 while r7's base ran its fix stage beside it.
+The repair ran under incremental routing without GRT-0703 on this database
+(the error that stopped such a trial on older databases, run record of the
+ECO stage); its repair was the same as the stage's (+0.152 ns).
