@@ -394,7 +394,8 @@ inverter that drives an SRAM input to strength 4 after each repair;
 ``make signoff`` at aeeafa4 (run r7) had no SRAM pin over the slew limit
 after detailed routing on the flow's extraction, but both revisions missed
 setup after the route (base -0.188 ns, final drop -0.165 ns) and the run
-reached sign-off in neither. The figures above that name ``c1`` were
+reached sign-off in neither. The ECO stage's round keeps the guides of
+untouched nets from the commit after r7; no ``make signoff`` has run it. The figures above that name ``c1`` were
 not measured again on later runs, which are in the run table.
 
 The following are not characterized:

@@ -10,6 +10,9 @@ source flow/layer_rc.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # extracted parasitics
 set spef_name 5_2_route
@@ -26,12 +29,14 @@ set best_round 0
 set best_odb $out/5_2_route.odb
 puts [format "round 0, the routed database: worst slack %.3f ns" $best_score]
 
-# Each round repairs on the last extraction and then routes the block again.
-# The second route moves the nets that repair estimated from placement, and
-# a later round repairs what that cost (run h1: -0.029 ns at the repair,
-# -0.334 ns after the route), unless the route made it worse than the
-# round before, which ends the stage with the best round kept. Rounds that route only the changed nets were
-# tried and failed (see the run record of the ECO stage).
+# Each round repairs on the last extraction and then routes the block again,
+# every net along its kept guide except those that repair changed, which get
+# new guides. A later round repairs what the route cost, unless the route
+# made it worse than the round before, which ends the stage with the best
+# round kept. With new guides for every net, the route gave back 0.35 to
+# 0.5 ns of the repair (run r7: +0.152 ns at the repair, -0.249 ns routed);
+# along the kept guides, on the same database, 0.036 ns (+0.116 ns routed,
+# run record of the SRAM input drivers).
 set spef_name 5_2_route
 set rounds 0
 set abandoned 0
@@ -50,9 +55,12 @@ while {$rounds < $::env(ECO_ROUNDS)} {
 
     # repair on the extracted figures
     # Nets that repair changes or adds are estimated from placement, every
-    # other net keeps its extracted figures. Incremental global routing
-    # around the repair stopped the resizer on this database (GRT-0703).
+    # other net keeps its extracted figures. Incremental global routing is
+    # open around the repair, so that the router updates the guides of the
+    # nets it changes. On older databases this stopped the resizer
+    # (GRT-0703, run record of the ECO stage); on run r7's it did not.
     remove_fillers
+    global_route -start_incremental
     estimate_parasitics -placement
     foreach {corner scale} $::env(EXTRACTION_SCALE) {
         read_spef -corner $corner $out/${spef_name}_$corner.spef
@@ -85,10 +93,21 @@ while {$rounds < $::env(ECO_ROUNDS)} {
     }
 
     # route again
-    # New guides for every net, and every signal wire drawn anew from them.
-    # The router cannot read back the wires it ends off grid at SRAM and port
-    # pins (DRT-1010), and with those and the changed nets rerouted among
-    # the kept wires its first pass stood at 311,967 violations.
+    # The router takes the guides of changed nets anew and keeps the others.
+    # The detailed router refuses guides with any overflow (DRT-0352), so
+    # such a round is given up and the database of the round before is
+    # kept. Every signal wire is then drawn anew along the guides: the
+    # router cannot read back the wires it ends off grid at SRAM and port
+    # pins (DRT-1010, run record of the ECO stage).
+    set congestion $out/reports/eco_congestion.rpt
+    file delete $congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+        set abandoned $rounds
+        incr rounds -1
+        puts "round $abandoned given up: global route overflow after the repair, see $congestion"
+        break
+    }
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -99,21 +118,6 @@ while {$rounds < $::env(ECO_ROUNDS)} {
         }
     }
     puts "wires removed for routing: $rerouted"
-    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    # The detailed router refuses guides with any overflow (DRT-0352). The
-    # final drop's repair in run d1 left two gcells at overflow 1, so such a
-    # round is given up and the database of the round before is kept.
-    set congestion $out/reports/eco_congestion.rpt
-    file delete $congestion
-    global_route -congestion_report_file $congestion -allow_congestion
-    if {[file exists $congestion] && [file size $congestion] > 0} {
-        set abandoned $rounds
-        incr rounds -1
-        puts "round $abandoned given up: global route overflow after the repair, see $congestion"
-        break
-    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     set arguments [list -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -output_drc $out/reports/eco_drc.rpt]

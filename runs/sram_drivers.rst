@@ -93,11 +93,26 @@ with the global router's incremental mode open around the repair
 (``global_route -start_incremental`` before it, ``-end_incremental`` after
 legalization), so that only nets that repair changed get new guides; every
 wire was then removed and the block routed again along the guides, as the
-fix stage does. The change to ``flow/eco.tcl`` is
-``runs/eco_kept_guides.patch`` (a trial, not in the flow; its comments
-were not brought up to date). It ran as ``openroad -threads 7
-flow/eco.tcl`` with the flow's settings, ``OUT`` at that folder and
-``ECO_ROUNDS`` 1, from 05:16 while r7's base ran its fix stage beside it.
-The repair ran under incremental routing without GRT-0703 on this database
-(the error that stopped such a trial on older databases, run record of the
-ECO stage); its repair was the same as the stage's (+0.152 ns).
+fix stage does. It ran as ``openroad -threads 7 flow/eco.tcl`` with the
+flow's settings, ``OUT`` at that folder and ``ECO_ROUNDS`` 1, from 05:16
+while r7's base ran its fix stage beside it. The repair ran under
+incremental routing without GRT-0703 on this database (the error that
+stopped such a trial on older databases, run record of the ECO stage); its
+repair was the same as the stage's (+0.152 ns), and detailed routing
+ended with 0 violations after one antenna round (22 diodes). The flow's
+report of the round, on its extraction:
+
+=========================== ================ ======================
+figure                      r7 ECO round     trial, kept guides
+=========================== ================ ======================
+setup ``clk``, slow         -0.249 ns        +0.116 ns
+setup ``hclk``, slow        not reported     +0.222 ns
+hold, worst of both corners +0.096 ns        +0.102 ns
+=========================== ================ ======================
+
+So the route along kept guides gave back 0.036 ns of the repair, against
+0.401 ns with new guides for every net. It is one round on one database of
+the base; the final drop was not tried, and nothing after the ECO stage
+(fix, shift-mode stage, sign-off) was run on it. The same code, with its
+comments brought up to date, is now the ECO stage's round
+(``flow/eco.tcl``); no ``make signoff`` has run it yet.

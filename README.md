@@ -93,7 +93,8 @@ checks read: setup +0.068 ns, but 31 SRAM pins over the slew limit at slow
 (worst `A_BM[0]` of lane 7, 0.815 ns against 0.595 ns); its final drop did
 not reach sign-off. The weak drivers behind that failure are sized to
 strength 4 after every repair from aeeafa4 on (`flow/sram_drivers.tcl`).
-Run r7, the same command at aeeafa4 (the current RTL and flow), had no
+Run r7, the same command at aeeafa4 (the current RTL, and the flow before
+the ECO stage's change under Open), had no
 SRAM pin over the limit after detailed routing in either revision on the
 flow's extraction, but reached sign-off in neither: both missed setup
 after the route (base -0.188 ns, final drop -0.165 ns), one ECO round in
@@ -114,15 +115,17 @@ Closed in this revision:
 
 Open:
 
-- The ECO stage still gives every net a new global route and routes the
-  whole block after each repair, and each route gave back about 0.35 to
-  0.5 ns of what the repair gained (s5: +0.211 ns at the repair and -0.281
-  ns routed in the base's first round; r7: +0.152 and -0.249 ns in the
-  base, +0.164 and -0.194 ns in the final drop, both worse than the routed
-  database, which each stage then kept). Routing only the changed nets
-  among the kept wires failed (run record of the ECO stage); a round that
-  keeps the guides of untouched nets is on trial (run record of the SRAM
-  input drivers).
+- Until this commit the ECO stage gave every net a new global route
+  after each repair, and the route gave back 0.35 to 0.5 ns of what the
+  repair gained (s5: +0.211 ns at the repair and -0.281 ns routed in the
+  base's first round; r7: +0.152 and -0.249 ns in the base, +0.164 and
+  -0.194 ns in the final drop, both worse than the routed database, which
+  each stage then kept). The round now keeps the guides of the nets that
+  repair did not change. On r7's routed base that round routed at +0.116
+  ns (hold +0.102 ns), 0.036 ns from its repair (trial e2, run record of
+  the SRAM input drivers), but no `make signoff` has run it, and the final
+  drop was not tried. The fix stage's round in r7's base, which keeps the
+  guides too, still came out 0.3 ns worse than its estimate.
 - Placement and routing differ between machines at the same commit and
   thread count, by 0.1 to 0.35 ns a stage: s5 signed off with 0.078 ns
   (base) and 0.057 ns (final drop) of setup margin, and the clean run of
