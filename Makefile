@@ -26,7 +26,7 @@ FLOORPLAN_SETTINGS := $(COMMON_SETTINGS) DIE_SIZE CORE_UTILIZATION ASPECT_RATIO 
 PLACE_SETTINGS := $(COMMON_SETTINGS) ASYNC_INPUTS PLACE_DENSITY WEIGHT_BANK_DENSITY WEIGHT_BANK_BIN WEIGHT_WRITE_MARGIN SCAN_CHAINS SCAN_COLUMN TIE_HI TIE_LO TIE_FANOUT TIE_STRIP SRAM_CLOCK_ADVANCE_NS SETUP_SLACK_MARGIN REPORT_PATHS IMAGE_WIDTH REPAIR_MAX_SLEW
 
 CTS_SETTINGS := $(COMMON_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CHANNEL_CLOCK_EXCLUDE \
-	SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_NS SRAM_CLOCK_WIRE_NS_PER_UM SRAM_CLOCK_ADVANCE_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_MARGIN
+	SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_NS SRAM_CLOCK_WIRE_NS_PER_UM SRAM_CLOCK_ADVANCE_NS CLOCK_SINK_SLEW CLOCK_SINK_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_MARGIN
 GROUTE_SETTINGS := $(COMMON_SETTINGS) ANTENNA_CELL ANTENNA_MARGIN ROUTING_LAYERS LAYER_ADJUSTMENTS FILL_CELLS \
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN REPAIR_MAX_SLEW EXTRACTION_SCALE LAYER_RC
 ROUTE_SETTINGS := $(COMMON_SETTINGS) ROUTING_LAYERS ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MARGIN FILL_CELLS
@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS := $(OUT)/synth.v flow/libs.tcl flow/floorplan.tcl flow/macros.
 PLACE_INPUTS := $(OUT)/2_floorplan.odb flow/libs.tcl flow/place.tcl flow/sram_drivers.tcl flow/scan.tcl flow/weight_banks.tcl flow/checks.tcl flow/ties.tcl flow/report.tcl $(SDC_FUNC) \
 	$(PLATFORM_DIR)/setRC.tcl
 
-CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/sram_drivers.tcl flow/gate_placement.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
+CTS_INPUTS := $(OUT)/3_place.odb flow/libs.tcl flow/cts.tcl flow/sram_drivers.tcl flow/gate_placement.tcl flow/channel_clocks.tcl flow/clock_fanout.tcl flow/sram_clock.tcl flow/clock_sinks.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	flow/shift_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PLATFORM_DIR)/setRC.tcl
 GROUTE_INPUTS := $(OUT)/4_cts.odb flow/libs.tcl flow/groute.tcl flow/sram_drivers.tcl flow/layer_rc.tcl flow/rebuffer_chains.tcl flow/clock_report.tcl flow/timing_report.tcl \
 	$(SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl

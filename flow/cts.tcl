@@ -42,6 +42,9 @@ estimate_parasitics -placement
 # SRAM clock taps
 source flow/sram_clock.tcl
 
+# registers far out on a tree net
+source flow/clock_sinks.tcl
+
 # legalize the tree
 detailed_placement
 estimate_parasitics -placement

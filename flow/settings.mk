@@ -119,6 +119,14 @@ CTS_ROOT_BUFFER := sg13g2_buf_16
 # c2 on d1's placement).
 CHANNEL_CLOCK_EXCLUDE := combiner.*
 SRAM_CLOCK_BUFFER := sg13g2_buf_4
+# Register clock pins whose slew on the tree's placement estimate at the
+# slow corner is over this get a buffer of their own (flow/clock_sinks.tcl).
+# The specification's 150 ps at the typical corner, taken on the slow
+# estimate, which read higher than sign-off's typical figure on run r8's
+# base (244 ps against 155 ps at the worst pin, 159 ps against 79 ps at the
+# next).
+CLOCK_SINK_SLEW := 0.15
+CLOCK_SINK_BUFFER := sg13g2_buf_4
 # first estimates for the SRAM tap choice, corrected from the timer
 SRAM_CLOCK_BUFFER_NS := 0.12
 SRAM_CLOCK_WIRE_NS_PER_UM := 0.0002
