@@ -264,8 +264,9 @@ delays are the time the chip may take outside the block, and the output
 delays the time the chip needs outside it. A minimum of 0.0 ns means that
 data at a port must not change before the block's mean clock arrival. Run
 ``c1`` met hold at the antenna inputs by only 0.026 ns at the fast corner
-(``ant_valid[2]``), and run ``s5`` by 0.091 ns (``ant_q[95]``, the base's
-worst hold), so there is little margin to give away there.
+(``ant_valid[2]``), and run ``r8`` by 0.084 ns (from ``ant_in.i_pin[90]``
+into lane 11's SRAM, the base's worst hold), so there is little margin to
+give away there.
 
 ================ ============================== ==== ======== ============== ============== ================
 group            ports                          dir  clock    ``func``       ``shift``      driver or load
@@ -319,19 +320,19 @@ Metal5 straps of 1.6 um at a pitch of 60.48 um, Metal5 straps of 2.0 um at
 
 The specification's static IR-drop limit for the block is 3 % of the supply
 on each rail. It is the block's share, and the chip's drop from its supply
-to the straps adds to it. Sign-off (runs ``c1`` and ``s5``) computed the drop at 1.2 V with ideal
+to the straps adds to it. Sign-off (runs ``c1`` and ``r8``) computed the drop at 1.2 V with ideal
 supplies over the whole length of each strap, so the figure holds only when
 the chip's grid ties each strap along its length.
 
 ==================================== ================================= ==========
 figure                               value                             run
 ==================================== ================================= ==========
-static IR drop, VDD, base            0.107 % (1.28 mV)                 ``s5``
-static IR drop, VSS, base            0.115 % (1.37 mV)                 ``s5``
-static IR drop, VDD, final drop      0.145 % (1.74 mV)                 ``s5``
-static IR drop, VSS, final drop      0.109 % (1.31 mV)                 ``s5``
-power at the workload, base          147.0 mW                          ``s5``
-power at the workload, final drop    154.6 mW                          ``s5``
+static IR drop, VDD, base            0.124 % (1.49 mV)                 ``r8``
+static IR drop, VSS, base            0.085 % (1.01 mV)                 ``r8``
+static IR drop, VDD, final drop      0.33 % (3.94 mV)                  ``r8``
+static IR drop, VSS, final drop      0.09 % (1.12 mV)                  ``r8``
+power at the workload, base          146.7 mW                          ``r8``
+power at the workload, final drop    155.0 mW                          ``r8``
 ==================================== ================================= ==========
 
 The power is that of the testbench's workload run (twelve adapting lanes at
@@ -344,7 +345,7 @@ Test mode and scan
 The block has full scan in eight chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, stitched by location after global placement with lengths
 within 10 % of each other. Run ``c1`` had eight chains of 1,182
-flip-flops; in run ``s5`` the base has chains of 1,204 and 1,205 and the
+flip-flops; in run ``r8`` the base has chains of 1,204 and 1,205 and the
 final drop of 1,293 and 1,294.
 Chain 0 starts with the ``hclk`` flip-flops and passes to ``clk`` through
 one lockup latch (``sg13g2_dllrq_1``), which opens on the falling edge of the
@@ -360,11 +361,11 @@ rings are not accessed while the chains shift.
 ========================================== =================================== =====
 figure, ``shift``                          value                               run
 ========================================== =================================== =====
-worst setup, slow corner, base             +18.961 ns, from the lockup latch   ``s5``
-worst hold, fast corner, base              +0.091 ns                           ``s5``
-worst setup, slow corner, final drop       +19.064 ns, from the lockup latch   ``s5``
-worst hold, fast corner, final drop        +0.103 ns                           ``s5``
-``make scan-shift`` on the final netlist   pass on all eight chains, both      ``s5``
+worst setup, slow corner, base             +19.149 ns, from the lockup latch   ``r8``
+worst hold, fast corner, base              +0.111 ns                           ``r8``
+worst setup, slow corner, final drop       +19.209 ns                          ``r8``
+worst hold, fast corner, final drop        +0.089 ns                           ``r8``
+``make scan-shift`` on the final netlist   pass on all eight chains, both      ``r8``
 ========================================== =================================== =====
 
 In use the chip must hold ``test_mode`` and ``scan_en`` low, which the
@@ -381,22 +382,19 @@ been produced.
 State and gaps
 --------------
 
-Neither revision is signed off. Run ``s5`` (760405b), whose figures are
-named above where they were read again, passed both but was not one clean
-``make signoff``; ``make signoff`` of a clean clone of 75604c0 on a second
-machine failed both (setup -0.093 ns and -0.046 ns, ``A_BM`` pin slew 0.695
-ns and 0.653 ns against 0.595 ns). The final drop's RTL changed at 01b94f1
-(the request window at a fabric reset). ``make signoff`` at 01b94f1 (run
-r6) failed the base on SRAM pin slew alone among the checks read (31 pins
-over at slow, worst ``A_BM`` 0.815 ns; setup +0.068 ns); its final drop did
-not reach sign-off. From aeeafa4 the flow sizes every weak buffer or
-inverter that drives an SRAM input to strength 4 after each repair;
-``make signoff`` at aeeafa4 (run r7) had no SRAM pin over the slew limit
-after detailed routing on the flow's extraction, but both revisions missed
-setup after the route (base -0.188 ns, final drop -0.165 ns) and the run
-reached sign-off in neither. The ECO stage's round keeps the guides of
-untouched nets from the commit after r7; no ``make signoff`` has run it. The figures above that name ``c1`` were
-not measured again on later runs, which are in the run table.
+Neither revision is signed off. The newest clean run, ``r8`` (``make
+signoff`` of both revisions from empty build folders at 57a93ae), whose
+figures are named above where they were read again, failed the base on
+one check: the clock slew at the typical corner at one register's clock
+pin (``combiner.frame_step[6]``, 155.22 ps against 150 ps), which hangs on
+a high net of the tree far from its driver. Its setup (+0.115 ns), hold
+(+0.084 ns), SRAM pin slews and the other checks passed. The final drop's
+sign-off in ``r8`` passed every check that had ended when this was
+written; its DRC had not ended, so it has no verdict from that run. The
+flow buffers such clock pins in the tree stage from f53070b, after
+``r8``; no ``make signoff`` has run that. The figures above that name
+``c1`` were not measured again on later runs, which are in the
+run table.
 
 The following are not characterized:
 

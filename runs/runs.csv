@@ -171,3 +171,13 @@ r7_slip,2026-12-25,aeeafa4,groute,-0.234,-5.504,0.012,0.050,0,,90001,54.9,101 SR
 r7_slip,2026-12-25,aeeafa4,route,-0.165,-0.815,0.009,0.023,,0,90001,54.9,"15 endpoints; 0 SRAM input pins over 0.595 ns at slow on the flow's extraction"
 r7_slip,2026-12-25,aeeafa4,eco,-0.165,-0.815,0.009,0.023,,,90001,54.9,"round 1: +0.164 ns at the repair, -0.194 ns routed, worse, so the routed database was kept; the run of this revision was stopped in the fix stage at 05:27 to free its cores"
 r7,2026-12-25,aeeafa4,fix,-0.188,-0.487,0.139,0.024,,,80776,51.7,"round 1: 8 cells sized, +0.058 ns on the routed extraction, -0.247 ns routed along the kept guides, worse, so the ECO stage's database was kept; the shift-mode stage was running at landing"
+r8,2026-12-25,57a93ae,place,-0.070,-0.661,0.100,,,,75492,51.7,"make signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record from empty build folders, started 08:12; weight write +0.512 ns, bank density 0.397 against 0.457; 479 SRAM input drivers sized to strength 4"
+r8,2026-12-25,57a93ae,cts,-0.040,-0.121,0.012,0.050,,,79905,51.7,
+r8,2026-12-25,57a93ae,groute,-0.290,-3.792,0.001,0.050,0,,80216,51.7,98 SRAM input drivers sized to strength 4 after the stage's repair
+r8,2026-12-25,57a93ae,route,-0.300,-1.049,0.223,0.018,,0,80216,51.7,5 endpoints; 0 antenna violations
+r8,2026-12-25,57a93ae,eco,0.111,0.000,0.299,0.084,,0,81506,51.7,"round 1: +0.202 ns at the repair, +0.111 ns routed along the kept guides; fix stage 0 rounds; shift-mode stage 0 endpoints within 0.05 ns, nothing routed again"
+r8_slip,2026-12-25,57a93ae,place,-0.059,-0.243,0.068,,,,85940,54.9,"weight write +0.580 ns, bank density 0.431 against 0.505; 486 SRAM input drivers sized to strength 4"
+r8_slip,2026-12-25,57a93ae,cts,-0.025,-0.086,0.008,0.050,,,90471,54.9,
+r8_slip,2026-12-25,57a93ae,groute,-0.251,-2.873,-0.022,0.050,0,,90867,54.9,101 SRAM input drivers sized to strength 4 after the stage's repair
+r8_slip,2026-12-25,57a93ae,route,-0.246,-2.683,-0.015,0.021,,0,90867,54.9,28 endpoints of clk and 1 of hclk
+r8_slip,2026-12-25,57a93ae,eco,0.083,0.000,0.184,0.106,,0,92096,54.9,"round 1: +0.279 ns at the repair, +0.083 ns routed along the kept guides; fix stage 0 rounds; shift-mode stage 0 endpoints within 0.05 ns, nothing routed again"
