@@ -75,6 +75,22 @@ file delete $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 
+# An incremental route after a repair can end over capacity where the full
+# router, with its extra iterations, does not: after repair_design had put
+# in 388 buffers, one gcell was left one track over, and after antenna
+# repair the next estimate found no global routes (EST-0005). Each
+# incremental route that leaves overflow is followed by a full route of the
+# block, and antenna repair that leaves no routes by a full route and a
+# second repair; overflow that is left still fails the stage below.
+proc end_incremental_route {congestion} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+        puts "incremental global route left overflow: routing the whole block again"
+        file delete $congestion
+        global_route -congestion_report_file $congestion -allow_congestion -verbose
+    }
+}
+
 # repair on routed estimates
 # Liberty allows 2.5 ns of transition, and long nets were left on single
 # strength buffers at 1.2 to 2.2 ns, which extraction after detailed routing
@@ -84,7 +100,7 @@ repair_design
 global_route -start_incremental
 source flow/sram_drivers.tcl
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+end_incremental_route $congestion
 estimate_parasitics -global_routing
 
 # Setup repair here only resizes and swaps pins, so that the routed
@@ -93,15 +109,21 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup,swap
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+end_incremental_route $congestion
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+end_incremental_route $congestion
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+if {![grt::have_routes]} {
+    puts "antenna repair left no global routes: routing the whole block again and repairing once more"
+    file delete $congestion
+    global_route -congestion_report_file $congestion -allow_congestion -verbose
+    repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+}
 check_antennas -report_file $out/reports/groute_antennas.rpt
 
 # reports on routed estimates
