@@ -167,8 +167,13 @@ ECO_HOLD_MARGIN := 0.12
 # Capacity left to the global router on each layer. Metal2 carries the
 # cells' pin access, so it is kept light to spare the detailed router. With
 # 0.5 on Metal3 the frozen netlist kept 18 gcells over capacity at the east
-# mouth of channel B; 0.4 left none.
-LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15
+# mouth of channel B; 0.4 left none. The via stacks from the rails up to each
+# TopMetal1 strap take horizontal tracks along the strap's gcell column. In
+# the channel between lanes 5 and 7 that column (x 626 to 634 um) was one or
+# two tracks over after the global-route stage's repairs in both final-drop
+# placements of runs r9 and r10 with 0.4, and full routes did not clear it;
+# with 0.3 the stage ended with no overflow on r10's and r9's tree databases.
+LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15
 ANTENNA_CELL := sg13g2_antennanp
 ANTENNA_MARGIN := 10
 ANTENNA_ROUNDS := 3
