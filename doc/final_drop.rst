@@ -7,8 +7,10 @@ threads each) gives the figures, both revisions from the same run.
 Neither revision is signed off: the base's sign-off failed on one clock
 pin's slew (README, State). The final drop's sign-off had
 passed each of its checks that had ended, frozen (outline, pins and pin
-order against the base) among them, but its DRC was still running when this
-was written, so it has no verdict from r8. Figures are at the slow corner
+order against the base) among them, but its DRC had not ended when the
+session stopped, so it has no verdict from r8. The later clean runs r9 and
+r10 did not lay the final drop out: its global routing stayed over
+capacity (run record of the global route's overflow). Figures are at the slow corner
 in ``func`` unless a row says otherwise; placed figures come from the
 placement stage's report, the others from each revision's sign-off.
 

@@ -382,18 +382,20 @@ been produced.
 State and gaps
 --------------
 
-Neither revision is signed off. The newest clean run, ``r8`` (``make
-signoff`` of both revisions from empty build folders at 57a93ae), whose
-figures are named above where they were read again, failed the base on
-one check: the clock slew at the typical corner at one register's clock
-pin (``combiner.frame_step[6]``, 155.22 ps against 150 ps), which hangs on
-a high net of the tree far from its driver. Its setup (+0.115 ns), hold
-(+0.084 ns), SRAM pin slews and the other checks passed. The final drop's
-sign-off in ``r8`` passed every check that had ended when this was
-written; its DRC had not ended, so it has no verdict from that run. The
-flow buffers such clock pins in the tree stage from f53070b, after
-``r8``; no ``make signoff`` has run that. The figures above that name
-``c1`` were not measured again on later runs, which are in the
+Neither revision is signed off. The newest clean run with a sign-off
+verdict is ``r8`` (``make signoff`` of both revisions from empty build
+folders at 57a93ae), whose figures are named above where they were read
+again. ``r8`` failed the base on one check, the clock slew at the typical
+corner at one register's clock pin (``combiner.frame_step[6]``, 155.22 ps
+against 150 ps). Its setup (+0.115 ns), hold (+0.084 ns), SRAM pin slews
+and the other checks passed. The final drop's sign-off in ``r8`` passed
+every check that ended; its DRC did not end in that session. The tree
+stage now buffers such clock pins. In the later clean runs ``r9`` and
+``r10`` the final drop's global routing stayed over capacity along one
+TopMetal1 strap's column, so the final drop was not laid out; the flow's
+Metal3 adjustment was lowered for that afterwards, and no ``make signoff``
+has run it (run record of the global route's overflow). The figures above
+that name ``c1`` were not measured again on later runs, which are in the
 run table.
 
 The following are not characterized:

@@ -181,3 +181,19 @@ r8_slip,2026-12-25,57a93ae,cts,-0.025,-0.086,0.008,0.050,,,90471,54.9,
 r8_slip,2026-12-25,57a93ae,groute,-0.251,-2.873,-0.022,0.050,0,,90867,54.9,101 SRAM input drivers sized to strength 4 after the stage's repair
 r8_slip,2026-12-25,57a93ae,route,-0.246,-2.683,-0.015,0.021,,0,90867,54.9,28 endpoints of clk and 1 of hclk
 r8_slip,2026-12-25,57a93ae,eco,0.083,0.000,0.184,0.106,,0,92096,54.9,"round 1: +0.279 ns at the repair, +0.083 ns routed along the kept guides; fix stage 0 rounds; shift-mode stage 0 endpoints within 0.05 ns, nothing routed again"
+r9,2026-12-25,b2b4726,place,-0.066,-0.449,0.099,,,,76590,51.7,"make signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record from empty build folders, started 14:32; weight write +0.561 ns, bank density 0.403 against 0.460; 478 SRAM input drivers sized to strength 4"
+r9,2026-12-25,b2b4726,cts,-0.036,-0.048,0.001,0.048,,,81058,51.7,"3 register clock pins over 0.15 ns on the tree's estimate given a clock buffer each (combiner.frame_step[6] 0.218 to 0.043 ns)"
+r9,2026-12-25,b2b4726,groute,-0.453,-18.213,-0.131,0.047,0,,81465,51.7,99 SRAM input drivers sized to strength 4 after the stage's repair
+r9,2026-12-25,b2b4726,route,-0.373,-0.479,0.097,0.013,,0,81465,51.7,4 endpoints; stopped in the ECO stage so that run r10 had the cores
+r9_slip,2026-12-25,b2b4726,place,-0.150,-1.670,0.038,,,,85428,54.9,"weight write +0.597 ns, bank density 0.429 against 0.503; 477 SRAM input drivers sized to strength 4"
+r9_slip,2026-12-25,b2b4726,cts,0.004,0.000,0.030,0.050,,,90243,54.9,no register clock pin over 0.15 ns on the tree's estimate
+r9_slip,2026-12-25,b2b4726,groute,,,,,1,,,54.9,"stage failed: first full route no overflow; the incremental route after repair_design (388 buffers) left one gcell one track over at x 626.4 um (a TopMetal1 strap's column), and after antenna repair estimate_parasitics found no global routes (EST-0005)"
+r10,2026-12-25,5784050,place,-0.066,-0.449,0.099,,,,76590,51.7,"make signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record from empty build folders, started 15:53; base the same as r9 figure for figure up to detailed routing"
+r10,2026-12-25,5784050,cts,-0.036,-0.048,0.001,0.048,,,81058,51.7,same 3 clock pins buffered as in r9
+r10,2026-12-25,5784050,groute,-0.453,-18.213,-0.131,0.047,0,,81465,51.7,
+r10,2026-12-25,5784050,route,-0.373,-0.479,0.097,0.013,,0,81465,51.7,4 endpoints
+r10_slip,2026-12-25,5784050,place,-0.116,-0.411,0.004,,,,84652,54.9,"placement not the same as r9's at the same commit and thread count; weight write +0.575 ns, bank density 0.425 against 0.500; 480 SRAM input drivers sized to strength 4"
+r10_slip,2026-12-25,5784050,cts,0.001,0.000,0.010,0.050,,,89444,54.9,no register clock pin over 0.15 ns on the tree's estimate
+r10_slip,2026-12-25,5784050,groute,,,,,5,,,54.9,"stage failed: incremental routes after the repairs left overflow and the full routes that followed did not clear it (Metal3 1 track over in one gcell, then 5 tracks over in five gcells, all at x 626.4 um, a TopMetal1 strap's column); stopped"
+t10m3_slip,2026-12-25,5784050,groute,-0.422,-4.333,0.015,0.051,0,,89805,54.9,"trial, not make signoff: global-route stage with Metal3 adjustment 0.3 on r10's final-drop 4_cts.odb, 2 threads; no incremental route left overflow, 0 antenna violations"
+t9m3_slip,2026-12-25,5784050,groute,-0.271,-3.883,0.016,0.050,0,,90635,54.9,"trial, not make signoff: global-route stage with Metal3 adjustment 0.3 on r9's final-drop 4_cts.odb, 4 threads; no incremental route left overflow, 0 antenna violations"

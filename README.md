@@ -79,24 +79,29 @@ base, are in `doc/final_drop.rst`.
 
 ## State
 
-Neither revision is signed off. Run r8, `make signoff
-REVISION_THREADS=7 SIGNOFF_ARGS=--record` from empty build folders at
-57a93ae (started 08:12), gave `SIGNOFF FAIL echinacea` on one check,
-clocks: the clock slew at the typical corner at
+Neither revision is signed off. The newest clean run with sign-off
+verdicts, r8 (`make signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record`
+from empty build folders at 57a93ae), gave `SIGNOFF FAIL echinacea` on one
+check, clocks: the clock slew at the typical corner at
 `combiner.frame_step[6]$_DFF_PN0_/CLK` is 155.22 ps against the
-specification's 150 ps, in both modes; 28 checks passed, among them
-slack (setup +0.115 ns, hold +0.084 ns), electrical (no SRAM pin over its
-limits), DRC, LVS and IR drop. The tree builder hung that register on a
-level-7 net of the register tree, 737 um from its driver.
-`flow/clock_sinks.tcl` (from f53070b, after r8) gives such a clock pin a
-buffer of its own in the tree stage; no `make signoff` has run it. The
-final drop's sign-off in r8 had passed each of the 28 checks that had
-ended, setup (+0.083 ns) and clocks among them, but its DRC was still
-running when this was written, so it has no verdict from r8; its own
-checks, run by hand on r8's outputs, passed (run record
-`runs/clean_run.rst`).
-Each failing check of the last clean sign-off of each revision stands in
-`signoff/pending` with its figure.
+specification's 150 ps, in both modes. 28 checks passed, among them slack
+(setup +0.115 ns, hold +0.084 ns), electrical (no SRAM pin over its
+limits), DRC, LVS and IR drop. The final drop's sign-off in r8 passed each
+of the 28 checks that ended; its DRC had not ended when the session
+stopped, so it has no verdict (run record `runs/clean_run.rst`).
+
+The tree stage now gives such a clock pin a buffer of its own
+(`flow/clock_sinks.tcl`). The next two clean runs, r9 at b2b4726 and r10
+at 5784050, buffered that pin and two others in the base's tree and
+routed the base without overflow. In both, the final drop's global-route
+stage failed: its routing stayed one to two Metal3 tracks over capacity
+in the gcell column of one TopMetal1 supply strap, in the channel between
+lanes 5 and 7. The Metal3 adjustment for global routing is now 0.3 instead
+of 0.4. On the tree databases of both runs the stage then ended without
+overflow, but no `make signoff` has run it (run record
+`runs/global_route_overflow.rst`). Each failing check of the last clean
+sign-off of each revision, and each check that the final drop could not
+reach, stands in `signoff/pending` with its figure.
 
 Closed since release 1.1:
 
@@ -117,12 +122,15 @@ Closed since release 1.1:
 
 Open:
 
-- The base's clock slew at typical (above). The tree-stage buffer is
-  untried by a `make signoff`.
+- Neither revision is signed off. One clean `make signoff` with the new
+  Metal3 adjustment is next. The tree-stage buffer has not yet been
+  through a sign-off.
 - Placement and routing differ between runs and machines at the same
   commit and thread count, by 0.1 to 0.35 ns a stage (placed `clk` setup:
   -0.163 ns in r7, -0.070 ns in r8, on the same placement code), and so
-  does which register the tree builder leaves far out. The clean run of
+  does which register the tree builder leaves far out. In r9 and r10, at
+  one commit, the base came out the same figure for figure up to detailed
+  routing, and the final drop did not (placed -0.150 ns and -0.116 ns). The clean run of
   75604c0 on a second machine ended at -0.093 ns where s5 had met setup.
 - The shift-mode stage, when it finds endpoints within its margin, puts
   delay cells in and routes the block again without timing `func`
