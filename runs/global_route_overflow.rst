@@ -4,8 +4,8 @@ Runs r9 and r10: the final drop's global route over capacity at a TopMetal1 stra
 Both runs are ``make signoff REVISION_THREADS=7 SIGNOFF_ARGS=--record``
 from empty build folders on an archive of one commit, both revisions side
 by side at seven threads each. The stage figures are in the run table
-(rows r9, r9_slip, r10, r10_slip and the trial rows t10m3_slip and
-t9m3_slip).
+(rows r9, r9_slip, r10, r10_slip and the trial rows t10m3_slip,
+t9m3_slip and t10m3_base).
 
 - r9: b2b4726 (d54cc62 with ``signoff/pending`` empty), started at 14:32.
   This is the first ``make signoff`` that runs the tree stage's clock-sink
@@ -105,9 +105,13 @@ databases. These are trials, not ``make signoff`` runs:
 - t9m3_slip, on r9's ``4_cts.odb`` at four threads: the same outcome
   (no incremental route left overflow, no overflow at the end, no antenna
   violations), with ``clk`` setup -0.271 ns on the routed estimates.
-- Detailed routing of t10m3_slip, and the global-route stage on r10's
-  base ``4_cts.odb`` with the same setting, were running when this record
-  was written.
+- t10m3_base, on r10's base ``4_cts.odb`` at four threads: no overflow,
+  no antenna violations, and ``clk`` setup -0.427 ns / -8.491 ns on the
+  routed estimates (-0.453 / -18.213 ns with 0.4 in r9 and r10).
+- Detailed routing of t10m3_slip at four threads was still running when
+  this record was written. Through its first three iterations it followed
+  r8's final drop, which had the old setting, within 10 %: 23,781, 4,942
+  and 4,182 violations, against 23,684, 4,610 and 3,916.
 
 The setting is shared by the global-route and ECO stages. It changes the
 base's routing too, so the base has to be laid out again as well.
@@ -115,7 +119,19 @@ base's routing too, so the base has to be laid out again as well.
 Result
 ------
 
-r10's base went on through its ECO stage. Its sign-off had not ended
-when this record was written. Neither run gives the final drop a
+r10's base went on into its ECO stage, with the old Metal3 adjustment.
+Round 1 came out at -0.216 ns after its route, against -0.080 ns at the
+repair and -0.373 ns on the routed database. The worst path was no longer
+in ``clk``. It was an ``hclk`` path from the port ``ahb_haddr[8]`` into
+``ahb_hrdata[25]``, read with OpenSTA on the round's database and SPEF at
+slow:
+
+- A hold delay cell, ``sg13g2_dlygate4sd3_1``, took 0.633 ns of it at the
+  port.
+- Further on, a ``sg13g2_buf_1`` with seven loads and a ``sg13g2_buf_2``
+  passed slews of 0.55 ns.
+
+The stage went on to a second round. Its sign-off had not ended when this
+record was written. Neither run gives the final drop a
 verdict, and a sign-off of the base alone does not sign the design off.
 The next clean ``make signoff`` runs the Metal3 adjustment of 0.3.

@@ -197,3 +197,4 @@ r10_slip,2026-12-25,5784050,cts,0.001,0.000,0.010,0.050,,,89444,54.9,no register
 r10_slip,2026-12-25,5784050,groute,,,,,5,,,54.9,"stage failed: incremental routes after the repairs left overflow and the full routes that followed did not clear it (Metal3 1 track over in one gcell, then 5 tracks over in five gcells, all at x 626.4 um, a TopMetal1 strap's column); stopped"
 t10m3_slip,2026-12-25,5784050,groute,-0.422,-4.333,0.015,0.051,0,,89805,54.9,"trial, not make signoff: global-route stage with Metal3 adjustment 0.3 on r10's final-drop 4_cts.odb, 2 threads; no incremental route left overflow, 0 antenna violations"
 t9m3_slip,2026-12-25,5784050,groute,-0.271,-3.883,0.016,0.050,0,,90635,54.9,"trial, not make signoff: global-route stage with Metal3 adjustment 0.3 on r9's final-drop 4_cts.odb, 4 threads; no incremental route left overflow, 0 antenna violations"
+t10m3_base,2026-12-25,5784050,groute,-0.427,-8.491,0.001,0.050,0,,81494,51.7,"trial, not make signoff: global-route stage with Metal3 adjustment 0.3 on r10's base 4_cts.odb, 4 threads; no overflow, 0 antenna violations"

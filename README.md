@@ -97,8 +97,9 @@ routed the base without overflow. In both, the final drop's global-route
 stage failed: its routing stayed one to two Metal3 tracks over capacity
 in the gcell column of one TopMetal1 supply strap, in the channel between
 lanes 5 and 7. The Metal3 adjustment for global routing is now 0.3 instead
-of 0.4. On the tree databases of both runs the stage then ended without
-overflow, but no `make signoff` has run it (run record
+of 0.4. The stage then ended without overflow on the final drop's tree
+databases of both runs and on the base's of r10, but no `make signoff`
+has run it (run record
 `runs/global_route_overflow.rst`). Each failing check of the last clean
 sign-off of each revision, and each check that the final drop could not
 reach, stands in `signoff/pending` with its figure.
